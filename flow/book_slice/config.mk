@@ -54,6 +54,14 @@ export SYNTH_BLACKBOXES = clock_gate
 export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
+# Registers whose enable comes late in the cycle stay ungated: the stash
+# slots and the replay queue (written on a level check's result), the issue
+# stage (advanced by the hazard checks) and the own entries' level keys
+# (written on a join's result). With gates, their enable checks missed by
+# 72 to 167 ps after the first clock tree (runs/r06_slice_clock_tree.rst).
+export CLOCK_GATE_EXCLUDE = slice_pipeline*/stash_word* slice_pipeline*/replay_op* \
+  slice_pipeline*/s2_* slice_pipeline*/n_tick* slice_pipeline*/n_bank* \
+  own_array*/entry_tick* own_array*/entry_gen* own_array*/entry_outside*
 # The own-order entries and the stash are flop arrays by design
 export SYNTH_MEMORY_MAX_BITS = 16384
 
@@ -86,7 +94,10 @@ export SKIP_REPORT_METRICS = 1
 # Placement and repair
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(SLICE_FLOW)/place_repair.tcl
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 8 ps: flat timing across both levels reads hold inside
+# a block a few ps worse than the block alone. A 20 ps margin stalled at the
+# buffer limit after the first tree (runs/r06_slice_clock_tree.rst).
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 # Setup repair works on the worst tenth of the failing endpoints, the worst
 # one always included. The misses sit in a few wide cones, so mending their
@@ -99,6 +110,10 @@ export TNS_END_PERCENT = 10
 # sit behind one of about a hundred clock gates, and the tree builder pads
 # the ungated registers and the gates' roots with delay buffers to match.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Clock gates with more than 32 registers are cloned before the tree, so that
+# no gate sits above a deep branch of its own (pre_cts.tcl). 32 registers
+# are one leaf buffer's load or two.
+export CLOCK_GATE_MAX_FANOUT = 32
 export CLOCK_LEAF_MACRO_PINS = fakeram_256x128/clk fakeregfile_128x64/rclk \
   fakeregfile_128x64/wclk
 export PRE_CTS_TCL = $(COMMON_FLOW)/pre_cts.tcl

@@ -5,13 +5,18 @@ set block [ord::get_db_block]
 set chains $::env(SCAN_CHAINS)
 set sync_first_stage [env_var_or_empty SCAN_SYNC_FIRST_STAGE]
 
-# Scan flops in snake order
+# Scan flops in snake order, one clock branch after another
 # The core is cut into bands a few rows tall, walked east and west in turn.
-# Cutting that one path into equal pieces keeps each chain local and the
-# chains within one flop of each other in length.
+# Flops behind one clock gate are clocked alike, while a gated branch and the
+# free registers differ by the insertion delay below the gate, so a hop from
+# one to the other needs hold delay in shift. Each gate's flops, and the free
+# flops, are therefore walked as one run of the snake, and the runs follow
+# each other in the order of their mean place along it. Cutting that one path
+# into equal pieces keeps each chain local and the chains within one flop of
+# each other in length.
 set core [$block getCoreArea]
 set band_height [expr { [ord::microns_to_dbu $::env(SCAN_BAND_UM)] }]
-set flops {}
+set snake {}
 foreach inst [$block getInsts] {
   if { ![regexp {^SDF} [[$inst getMaster] getName]] } {
     continue
@@ -19,10 +24,33 @@ foreach inst [$block getInsts] {
   lassign [$inst getLocation] x y
   set band [expr { ($y - [$core yMin]) / $band_height }]
   set key [expr { $band % 2 ? -$x : $x }]
-  lappend flops [list $band $key [$inst getName] $inst]
+  set clock_net [[$inst findITerm CLK] getNet]
+  set branch [expr { $clock_net == "NULL" ? "" : [$clock_net getName] }]
+  lappend snake [list $band $key [$inst getName] $inst $branch]
 }
-set flops [lsort -integer -index 1 [lsort -index 2 $flops]]
-set flops [lsort -integer -index 0 $flops]
+set snake [lsort -integer -index 1 [lsort -index 2 $snake]]
+set snake [lsort -integer -index 0 $snake]
+set branches [dict create]
+set position 0
+foreach entry $snake {
+  dict lappend branches [lindex $entry 4] [list $position $entry]
+  incr position
+}
+set runs {}
+dict for {branch members} $branches {
+  set sum 0
+  foreach member $members {
+    incr sum [lindex $member 0]
+  }
+  lappend runs [list [expr { double($sum) / [llength $members] }] $branch $members]
+}
+set flops {}
+foreach run [lsort -real -index 0 $runs] {
+  foreach member [lindex $run 2] {
+    lappend flops [lindex $member 1]
+  }
+}
+utl::info FLW 924 "[dict size $branches] clock branches among the scan flops"
 set total [llength $flops]
 if { $total < $chains } {
   utl::error FLW 920 "$total scan flops for $chains chains"

@@ -60,6 +60,26 @@ if { [env_var_exists_and_non_empty ADDER_MAP_FILE] } {
 # Inferred clock gates
 # SE is tied low here and moved to scan_en by the scan script, once the
 # netlist is flat, so that shift clocks every gated flop.
+# Registers named in CLOCK_GATE_EXCLUDE (module/register patterns) keep a
+# feedback mux instead of a gate, because their enable arrives late in the
+# cycle and a gate's clock pin is early by the insertion delay of the branch
+# below it. Their enables are unmapped into muxes ahead of clockgate, which
+# only works on whole modules. Each pattern must match a flop, so a renamed
+# register is caught.
+set ungated_selection {}
+foreach pattern [env_var_or_empty CLOCK_GATE_EXCLUDE] {
+  lassign [split $pattern /] module_pattern register_pattern
+  set selection [list $module_pattern/w:$register_pattern %ci1:+\[Q\] $module_pattern/t:\$_*DFF* %i]
+  set flops [tee -q -s result.string select -list {*}$selection]
+  if { ![llength $flops] } {
+    error "CLOCK_GATE_EXCLUDE pattern $pattern matches no flop"
+  }
+  puts "Left ungated: $pattern, [llength $flops] flops"
+  lappend ungated_selection {*}$selection
+}
+if { [llength $ungated_selection] } {
+  dffunmap -ce-only {*}$ungated_selection
+}
 clockgate -pos $icg_cell ENA:CLK:GCLK -tie_lo SE \
   -min_net_size $::env(CLOCK_GATE_MIN_FLOPS)
 
