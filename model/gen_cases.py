@@ -1279,6 +1279,78 @@ def case_capacity():
         case.poll(vm.slice_register(s, vm.SREG_STASH), 0, vm.MASK32, limit=40)
         case.apb_read(vm.slice_register(s, vm.SREG_OCCUPANCY))
 
+    # A relocation that frees its stash entry must leave the other entries
+    # alone. The fillers hold entries 0 to 8, so the fifth swapped order
+    # lands in entry 9 and keeps trading places with the ways. With the
+    # fillers gone, moved lands in entry 0 and leaves it through the
+    # blockers, whose other slots are free, so the last relocation displaces
+    # nothing and no later one writes entry 9 again.
+    instrument = 18
+    fillers = shared_slot_ids(13, prefix=0x6300000000)
+    swapped = shared_slot_ids(5, prefix=0x6400000000)
+    for order_id in fillers:
+        case.add(instrument, order_id, 70, 4)
+    case.wait_idle()
+    for order_id in swapped:
+        case.add(instrument, order_id, 71, 6)
+    case.wait_idle()
+    case.poll(vm.slice_register(2, vm.SREG_STASH), 10, vm.MASK32, limit=40)
+    for order_id in fillers:
+        case.cancel(instrument, order_id)
+    case.wait_idle()
+    case.poll(vm.slice_register(2, vm.SREG_STASH), 1, vm.MASK32, limit=40)
+    indices = [0x35, 0x9C, 0x4E, 0xD1]
+    spare = [[0x62, 0x07, 0xB8], [0x2A, 0xF3], [0x8D]]
+    blockers = []
+    for way in range(vm.WAYS):
+        held = indices[:way + 1] + (spare[way] if way < 3 else [])
+        blockers.append(id_with_hash(sum(index << 8 * w for w, index in enumerate(held))))
+    moved = shared_slot_ids(1, prefix=blockers[3])[0]
+    used = set(vm.candidate_slots(fillers[0]) + vm.candidate_slots(swapped[0]))
+    if any(slot in used for order_id in blockers for slot in vm.candidate_slots(order_id)):
+        raise AssertionError("the relocation chain shares a slot with the swapped group")
+    for n, order_id in enumerate(blockers + [moved]):
+        case.add(instrument, order_id, 72 + n, 8 + n)
+    case.wait_idle(quiet=100)
+    case.poll(vm.slice_register(2, vm.SREG_STASH), 1, vm.MASK32, limit=40)
+    case.apb_read(vm.slice_register(2, vm.SREG_OCCUPANCY))
+    for order_id in swapped + blockers + [moved]:
+        case.cancel(instrument, order_id)
+    case.wait_idle()
+    case.poll(vm.slice_register(2, vm.SREG_STASH), 0, vm.MASK32, limit=40)
+
+    # Window test of stash words. The upper price bits (0x300) and those of
+    # the base (0x0FF) differ in a run of ten low bits, as base + 1 would,
+    # but are not base + 1, so these orders are outside the window. Sixteen
+    # of them sit in the stash at any time.
+    instrument = 6
+    base = 0x0FF << 7 | 0x40
+    case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable & ~(1 << instrument))
+    case.apb_write(vm.slice_register(0, vm.SREG_BASE + 4 * 6), base)
+    case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable | 1 << instrument)
+    case.poll(vm.REG_INSTR_BUSY, 0, vm.MASK32)
+    outside = shared_slot_ids(20, prefix=0x6600000000)
+    for order_id in outside:
+        case.add(instrument, order_id, 0x300 << 7 | 0x10, 5)
+    case.add(instrument, case.order_id(), base + 3, 5)
+    case.wait_idle()
+    for order_id in outside:
+        case.partial(instrument, order_id, 1)
+    for order_id in outside:
+        case.cancel(instrument, order_id)
+    case.wait_idle()
+
+    # Slice 3 still holds the overflow group. Once only four of its orders
+    # are left, the relocator must have moved all of them into the ways.
+    instrument = 26
+    keep = shared[4:8]
+    for order_id in shared[:22]:
+        if order_id not in keep + [shared[3], shared[15]]:
+            case.cancel(instrument, order_id)
+    case.wait_idle()
+    case.poll(vm.slice_register(3, vm.SREG_STASH), 0, vm.MASK32, limit=40)
+    case.apb_read(vm.slice_register(3, vm.SREG_OCCUPANCY))
+
     case.wait_idle()
     case.counters([3])
     case.wait_idle()
@@ -1311,6 +1383,45 @@ def case_saturation():
     case.command(CMD_READY_CHECK, 0, 2)
     case.wait_idle()
     case.counters([0, 1])
+
+    # Full level queues. Price moves in all four slices give two updates per
+    # event against one per cycle at the output.
+    books = {8 * s + 3: [] for s in range(vm.SLICES)}
+    for instrument, book in books.items():
+        for n in range(12):
+            order_id = case.order_id()
+            case.add(instrument, order_id, 40 + n, 20 + n)
+            book.append(order_id)
+    case.wait_idle()
+    case.command(CMD_READY_MARK)
+    for n in range(240):
+        instrument = 8 * (n % vm.SLICES) + 3
+        case.modify(instrument, rng.choice(books[instrument]), rng.randint(0, 127), rng.randint(1, 300))
+    case.command(CMD_READY_CHECK, 0, 2)
+    case.wait_idle()
+
+    # Full queue-position queues. Every free own entry of each slice joins
+    # one level behind a front order, and each execute of the front order
+    # moves them all, so the four slices offer one update per cycle each
+    # against one per cycle at the output.
+    fronts = {}
+    for s in range(vm.SLICES):
+        instrument = 8 * s + 2
+        front = case.order_id()
+        case.add(instrument, front, 50, 5000)
+        fronts[instrument] = front
+        free = own_entries - len(case.block.slices[s].entries)
+        mine = [case.order_id() for _ in range(free)]
+        for order_id in mine:
+            case.register(instrument, order_id, case.handle())
+        case.wait_idle()
+        for n, order_id in enumerate(mine):
+            case.add(instrument, order_id, 50, 10 + n)
+    case.wait_idle()
+    for _ in range(4):
+        for instrument, front in fronts.items():
+            case.execute(instrument, front, 3)
+    case.wait_idle()
     case.write()
 
 
