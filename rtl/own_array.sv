@@ -597,7 +597,6 @@ module own_array
   logic [ENTRIES-1:0] s4_select;
   logic [ENTRIES-1:0] read_select;
   logic               read_outside;
-  logic               read_reduce;
   logic               read_load;
 
   assign verify_load = s5_verify & s5_load;
@@ -621,19 +620,29 @@ module own_array
     end
   end
 
-  assign read_reduce = |(read_select & s5_reduce);
   assign read_load = |(read_select & s5_load);
 
   // Reported ahead of the read entry, after this cycle's write
   // Rounding and a known reduction share one subtract: round(A - 64 r) is A[37:6] + A[5] - r,
   // which is A[37:6] - (r - A[5]), clamped at zero. An entry whose known reduction removes
-  // nothing is never picked, so r - 1 does not wrap.
-  logic [33:0] round_operand;
+  // nothing is never picked, so r - 1 does not wrap. The subtract is formed for every entry
+  // alongside the pick, and the one-hot read select takes the result, because the pick and
+  // the subtract in series missed the cycle.
+  logic [33:0] entry_rounded [ENTRIES];
   logic [33:0] read_rounded;
   logic [31:0] read_reported;
 
-  assign round_operand = read_reduce ? {2'b00, (read_ahead[5] ? removed_less_one : s5_removed)} : {34{read_ahead[5]}};
-  assign read_rounded = {2'b00, read_ahead[37:6]} - round_operand;
+  always_comb begin
+    read_rounded = 34'd0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      if (s5_reduce[i]) begin
+        entry_rounded[i] = {2'b00, entry_ahead[i][37:6]} - {2'b00, (entry_ahead[i][5] ? removed_less_one : s5_removed)};
+      end else begin
+        entry_rounded[i] = {2'b00, entry_ahead[i][37:6]} - {34{entry_ahead[i][5]}};
+      end
+      read_rounded = read_rounded | (read_select[i] ? entry_rounded[i] : 34'd0);
+    end
+  end
 
   always_comb begin
     if (read_outside) begin
