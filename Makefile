@@ -87,9 +87,12 @@ SLICE_PLACE_INPUTS := $(SLICE_CONFIG) $(SLICE_SDC) $(addprefix flow/book_slice/,
 SLICE_CTS_INPUTS := $(SLICE_CONFIG) $(SLICE_SDC) flow/common/pre_cts.tcl flow/common/post_cts.tcl
 SLICE_ROUTE_INPUTS := $(SLICE_CONFIG) flow/book_slice/global_route.tcl
 
+# Synthesis maps to LVT and RVT only, and repair may use SLVT
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
 slice-synth:
 	$(call stage,$(SLICE_STAMPS)/synth,$(SLICE_SYNTH_INPUTS),,\
-	  $(SLICE_ORFS) clean_synth synth)
+	  $(SLICE_ORFS) DONT_USE_CELLS="$(SYNTH_DONT_USE)" clean_synth synth)
 
 slice-gp: slice-synth
 	$(call stage,$(SLICE_STAMPS)/gp,$(SLICE_STAMPS)/synth $(SLICE_RESULTS)/1_2_yosys.v $(SLICE_PLACE_INPUTS),,\
@@ -179,8 +182,9 @@ check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py vauxite_ob $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG)
 
 # Bump feed points for sign-off's [power] sources
+# The file is committed, since sign-off reads it; the floorplan fixes it
 bumps:
-	openroad -python -exit flow/vauxite_ob/bumps.py $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOORPLAN)/bumps.toml
+	openroad -python -exit flow/vauxite_ob/bumps.py $(TOP_RESULTS)/2_floorplan.odb signoff/vauxite_ob.bumps.toml
 
 # Testbench, through sign-off
 bench:

@@ -1,5 +1,5 @@
 # Vauxite-OB top level: implementation side of the sign-off configuration
-include = "signoff/vauxite_ob.limits.toml"
+include = ["signoff/vauxite_ob.limits.toml", "signoff/vauxite_ob.bumps.toml"]
 design = "design.json"
 patience = 4
 

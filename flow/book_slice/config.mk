@@ -35,7 +35,10 @@ export BOOK_SLICE_SCAN_FREE = 1
 # sets DONT_USE_CELLS after this file, so the list is given on make's command
 # line with DFFHQx4 added, the one flop that has no scan twin:
 #   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
-export ASAP7_USE_VT = LVT RVT
+# SLVT is loaded for timing repair only. The Makefile adds the SLVT cells to
+# DONT_USE_CELLS for synthesis, which therefore maps to LVT and RVT, and
+# repair swaps the failing paths' cells to SLVT (at most 28% of the cells).
+export ASAP7_USE_VT = LVT RVT SLVT
 # Synthesis maps at SS, and repair sees SS and FF together
 export CORNER = WC
 export CORNERS = slow fast
@@ -56,12 +59,15 @@ export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
 # Registers whose enable comes late in the cycle stay ungated: the stash
 # slots and the replay queue (written on a level check's result), the issue
-# stage (advanced by the hazard checks) and the own entries' level keys
-# (written on a join's result). With gates, their enable checks missed by
-# 72 to 167 ps after the first clock tree (runs/r06_slice_clock_tree.rst).
+# stage (advanced by the hazard checks), the table counters, the own entries'
+# level keys (written on a join's result) and the event buffer (written from
+# the port). With gates, their enable checks missed by up to 167 ps after the
+# slice's clock tree (runs/r06_slice_clock_tree.rst, runs/r07_slice_route.rst).
 export CLOCK_GATE_EXCLUDE = slice_pipeline*/stash_word* slice_pipeline*/replay_op* \
-  slice_pipeline*/s2_* slice_pipeline*/n_tick* slice_pipeline*/n_bank* \
-  own_array*/entry_tick* own_array*/entry_gen* own_array*/entry_outside*
+  slice_pipeline*/replay_head* slice_pipeline*/replay_idx* slice_pipeline*/s2_* \
+  slice_pipeline*/n_tick* slice_pipeline*/n_bank* slice_pipeline*/table_count* \
+  own_array*/entry_tick* own_array*/entry_gen* own_array*/entry_outside* \
+  book_slice/event_buffer.entry*
 # The own-order entries and the stash are flop arrays by design
 export SYNTH_MEMORY_MAX_BITS = 16384
 

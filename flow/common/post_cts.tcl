@@ -2,10 +2,38 @@
 set block [ord::get_db_block]
 
 # Leaf buffers of the register tree
-# A leaf drives clock pins of registers or clock gates directly.
+# A leaf drives clock pins of registers or clock gates directly. Leaves below
+# a clock gate are left out, since a macro hung there would only be clocked
+# while that gate is open.
+proc behind_clock_gate { inst } {
+  while { 1 } {
+    set net [[$inst findITerm A] getNet]
+    if { $net == "NULL" } {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if { [regexp {^ICG} $master] } {
+      return 1
+    }
+    if { ![regexp {^(BUF|INV|HB)} $master] } {
+      return 0
+    }
+    set inst $driver
+  }
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
-  if { ![regexp {^BUF} [[$inst getMaster] getName]] } {
+  if { ![regexp {^BUF} [[$inst getMaster] getName]] || [behind_clock_gate $inst] } {
     continue
   }
   set output [$inst findITerm Y]

@@ -74,7 +74,7 @@ def main():
                     offset = (k - (POINTS_PER_STRAP - 1) / 2) * (PAD - 2.0) / (POINTS_PER_STRAP - 1)
                     points[rail].append((round(centre, 3), round(y + offset, 3)))
 
-    lines = ["[power]"]
+    lines = ["# Bump feed points of the top's power grid, written by make bumps", "[power]"]
     for rail in RAILS:
         entries = ", ".join(f'["{LAYER}", {x}, {y}]' for x, y in points[rail])
         lines.append(f"sources.{rail} = [{entries}]")
