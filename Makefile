@@ -135,8 +135,9 @@ TOP_SDC := flow/vauxite_ob/func.sdc
 TOP_SYNTH_INPUTS := $(RTL) $(TOP_CONFIG) $(TOP_SDC) flow/common/synth.tcl
 TOP_PLACE_INPUTS := $(TOP_CONFIG) $(TOP_SDC) $(addprefix flow/vauxite_ob/,floorplan.py pdn.tcl layer_rc.tcl \
   scan_stitch.tcl supplies.tcl) $(addprefix flow/common/,netlist_procs.tcl scan_swap.tcl)
-TOP_CTS_INPUTS := $(TOP_CONFIG) $(TOP_SDC) flow/vauxite_ob/layer_rc.tcl flow/common/pre_cts.tcl flow/common/post_cts.tcl
-TOP_ROUTE_INPUTS := $(TOP_CONFIG) flow/vauxite_ob/layer_rc.tcl
+TOP_CTS_INPUTS := $(TOP_CONFIG) $(TOP_SDC) $(addprefix flow/vauxite_ob/,layer_rc.tcl clock_tree.tcl clock_balance.tcl) \
+  flow/common/pre_cts.tcl flow/common/post_cts.tcl
+TOP_ROUTE_INPUTS := $(TOP_CONFIG) flow/vauxite_ob/layer_rc.tcl flow/vauxite_ob/global_route.tcl
 
 top-synth:
 	$(call stage,$(TOP_STAMPS)/synth,$(TOP_SYNTH_INPUTS),,\
@@ -161,9 +162,10 @@ top-grt: top-cts
 	$(call stage,$(TOP_STAMPS)/grt,$(TOP_STAMPS)/cts $(TOP_ROUTE_INPUTS),,\
 	  $(TOP_ORFS) clean_route do-5_1_grt)
 
+# Detailed routing of the top runs on 8 threads, like the slice's flow
 top-route: top-grt
 	$(call stage,$(TOP_STAMPS)/route,$(TOP_STAMPS)/grt $(TOP_ROUTE_INPUTS),,\
-	  $(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	  $(TOP_ORFS) NUM_CORES=8 do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 # The slice's GDS is merged when it exists, so its arrival restarts this stage
 top-final: top-route

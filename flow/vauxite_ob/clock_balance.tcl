@@ -66,6 +66,47 @@ if { $regs_root eq "" } {
 
 set_propagated_clock [all_clocks]
 set ::gated_nets {}
+
+# Spine against the slices
+# The slices' registers are clocked at the slice pin's arrival plus the
+# slice's own insertion delay, which the slice's Liberty view does not show.
+# SLICE_CLOCK_INSERTION_PS is the slice registers' median arrival at the slow
+# corner, measured on the slice's tree. Delay buffers go ahead of the spine
+# buffer until the spine's ungated median comes within 10 ps of that target.
+set slice_arrivals {}
+dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+  set iterm [sta::sta_to_db_pin $pin]
+  if { $iterm != "NULL" && [dict exists $corners slow]
+       && [[[$iterm getInst] getMaster] getName] eq "book_slice" } {
+    lappend slice_arrivals [expr { [dict get $corners slow] * 1e12 }]
+  }
+}
+if { [llength $slice_arrivals] != 4 } {
+  utl::error FLW 973 "[llength $slice_arrivals] slice clock pins timed, expected 4"
+}
+set slice_arrivals [lsort -real $slice_arrivals]
+set target [expr { ([lindex $slice_arrivals 1] + [lindex $slice_arrivals 2]) / 2 + $::env(SLICE_CLOCK_INSERTION_PS) }]
+set spine_buffer [$block findInst clock_spine]
+for { set stage 0 } { $stage < 16 } { incr stage } {
+  estimate_parasitics -placement
+  lassign [spine_medians $block] ungated gated
+  utl::info FLW 974 "spine ungated median [format %.0f $ungated] ps, slice registers [format %.0f $target] ps"
+  if { $ungated >= $target - 10.0 } {
+    break
+  }
+  set input [$spine_buffer findITerm A]
+  set net [odb::dbNet_create $block clock_spine_extra_$stage]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clock_spine_extra_$stage]
+  $buffer setLocation {*}[$spine_buffer getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+}
+utl::info FLW 975 "$stage delay buffers ahead of the spine buffer"
+set ::gated_nets {}
 for { set stage 0 } { $stage < 16 } { incr stage } {
   estimate_parasitics -placement
   lassign [spine_medians $block] ungated gated

@@ -67,6 +67,7 @@ export SCAN_SYNC_FIRST_STAGE = *meta_q*
 export POST_FLOORPLAN_TCL = flow/common/scan_swap.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_DIR)supplies.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)supplies.tcl
 
 # Placement
@@ -87,6 +88,9 @@ export SKIP_REPORT_METRICS = 1
 # provisional slice view). Clock buffers are LVT.
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CLOCK_SPINE_DELAY_STAGES = 2
+# Median arrival of the slice's registers and macros from its clock pin at
+# SS, on the slice's tree (r08). clock_balance.tcl delays the spine to it.
+export SLICE_CLOCK_INSERTION_PS = 365
 export PRE_CTS_TCL = $(TOP_DIR)clock_tree.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export TIMING_SDC = $(SDC_FILE)
