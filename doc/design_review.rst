@@ -100,9 +100,11 @@ the specification. The state column is updated as the runs are made.
        buffers and flops.
      - flat skew script after clock tree synthesis, flat timing at SS and
        FF
-     - open: the top's tree is built as planned, but at global route the
-       window across both levels is about 140 ps and the latest sink about
-       607 ps, an estimate on a slice view from before its own tree (r05)
+     - open: the spine is now delayed by measurement to the slice
+       registers' median (600 ps against 596 ps at SS, r09), but the slice's
+       own spread (263 to 404 ps from its pin, r08) puts the latest sink near
+       635 ps, over the 595 ps insertion limit; the flat skew script has not
+       run on routed databases yet
    * - DR-9
      - A multiplier in each own entry made an entry about 900 cells and
        the slice about 40,000.

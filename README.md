@@ -22,31 +22,32 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 ## State
 
 **Not signed off.** The RTL, the reference model and the testbench are
-complete and pass at both levels; both levels are placed at 1.111 ns within
-the placed-timing bar. Neither level has been routed to GDS yet, so no full
-`signoff run` has been made, and every check that needs a routed database
-stands open in `signoff/pending`.
+complete and pass at both levels. The first routing of both levels is under
+way: the slice (run r08, RTL 0aeeabf) is in detailed routing, and the top,
+built on the slice's tree-stage views, has passed its tree and global route.
+No full `signoff run` has been made yet, so every check that needs a routed
+database stands open in `signoff/pending`.
 
 ## Targets and results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| event-to-update latency, each slice | at most 16 cycles | 15, 15, 15, 15 (worst: first pro-rata update) | `signoff run --only bench`, commit a4bd258 |
+| event-to-update latency, each slice | at most 16 cycles | 15, 15, 15, 15 (worst: first pro-rata update) | `signoff run --only bench`, commit 697a745 |
 | cycles per event, one saturated slice | 2.0 | 2.00 | same run |
 | bench runs | all pass | 11 of 11 | same run |
-| coverage, lines and branches | 90% | 99.6% of lines, 98.3% of branches | `signoff run --only bench,coverage`, commit 4e90993 |
-| mutants caught | 26 of 30, 14 of 20 | slice 29 of 30 and 16 of 20; top 28 of 30 and 17 of 20 | `signoff run --only bench,mutants`, commit 4e90993 |
+| coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.7% | `signoff run --only bench,coverage,mutants`, commit 0aeeabf |
+| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | same run |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
-| placed slice timing at SS (bar -0.056 ns) | >= -0.056 ns | -19.7 ps, TNS -0.27 ns | r04, RTL 03e05bf |
-| placed top timing at SS (bar -0.056 ns) | >= -0.056 ns | +110.6 ps (spine only) | r05, RTL 5a5c069 |
+| slice timing at SS after the tree (flow's estimate) | no negative slack | -44.9 ps setup, +8.0 ps hold | r08 (runs/r07_slice_tree_again.rst) |
+| top timing after the tree (flow's estimate, slice as its view) | no negative slack | +52.9 ps setup, +5.0 ps hold | r09 |
 | flat timing, extracted, SS and FF | no negative slack | not run: no routed database | open |
-| clock skew across both levels | at most 100 ps | about 140 ps (estimate at global route); 167 ps inside the slice after its first tree | r05, r06 |
-| insertion delay across both levels | at most 595 ps | about 607 ps (estimate at global route) | r05 |
-| SLVT share | at most 28% | 0% (placed databases) | `scripts/vt_share.py` |
+| clock skew across both levels | at most 100 ps | not measured flat; inside the slice, registers 324 to 400 ps and macros 263 to 404 ps at SS | r08 |
+| insertion delay across both levels | at most 595 ps | about 635 ps at the latest slice register (231 ps to the slice pin plus up to 404 ps inside), an estimate after the trees | r08, r09 |
+| SLVT share | at most 28% | slice 4.5%, top 0% (after the trees) | r08, r09 |
 | static IR drop | 1.0% slice, 2.0% top | not run | open |
-| scan shift through every chain | pass | pass, 2,304 bits through 9 chains (placed netlists) | `scripts/scan_shift.sh` |
-| slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries | r03, RTL 03e05bf |
-| spine cells | about 16,000 (estimate) | 34,218 | synthesis of RTL a4bd258 |
+| scan shift through every chain | pass | pass, 2,304 bits through 9 chains (placed netlists of r05) | `scripts/scan_shift.sh` |
+| slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries; 83,172 after the tree | r03, r08 |
+| spine cells | about 16,000 (estimate) | 34,218; 37,466 after the tree | synthesis of RTL a4bd258, r09 |
 | SRAMs | 48 | 48 | design |
 | slice utilization at start | 53% | 49% | r04 |
 | die | about 340 x 364 um | 449.118 x 364.23 um | r05 |
