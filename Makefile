@@ -133,7 +133,7 @@ slice: slice-final
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_SDC := flow/vauxite_ob/func.sdc
 TOP_SYNTH_INPUTS := $(RTL) $(TOP_CONFIG) $(TOP_SDC) flow/common/synth.tcl
-TOP_PLACE_INPUTS := $(TOP_CONFIG) $(TOP_SDC) $(addprefix flow/vauxite_ob/,floorplan.py pdn.tcl layer_rc.tcl \
+TOP_PLACE_INPUTS := $(TOP_CONFIG) $(TOP_SDC) $(addprefix flow/vauxite_ob/,floorplan.py pdn.tcl edge_rows.tcl layer_rc.tcl \
   scan_stitch.tcl supplies.tcl) $(addprefix flow/common/,netlist_procs.tcl scan_swap.tcl)
 TOP_CTS_INPUTS := $(TOP_CONFIG) $(TOP_SDC) $(addprefix flow/vauxite_ob/,layer_rc.tcl clock_tree.tcl clock_balance.tcl) \
   flow/common/pre_cts.tcl flow/common/post_cts.tcl

@@ -52,7 +52,7 @@ proc spine_medians { block } {
 }
 
 # Root of the ungated register tree, on the spine net
-set spine_net [$block findNet clock_spine]
+set spine_net [$block findNet clock_spine_net]
 set regs_root ""
 foreach iterm [$spine_net getITerms] {
   set inst [$iterm getInst]
@@ -61,7 +61,7 @@ foreach iterm [$spine_net getITerms] {
   }
 }
 if { $regs_root eq "" } {
-  utl::error FLW 970 "no register tree root on clock_spine"
+  utl::error FLW 970 "no register tree root on clock_spine_net"
 }
 
 set_propagated_clock [all_clocks]
@@ -95,7 +95,7 @@ for { set stage 0 } { $stage < 16 } { incr stage } {
     break
   }
   set input [$spine_buffer findITerm A]
-  set net [odb::dbNet_create $block clock_spine_extra_$stage]
+  set net [odb::dbNet_create $block clock_spine_extra_${stage}_net]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clock_spine_extra_$stage]
   $buffer setLocation {*}[$spine_buffer getLocation]
@@ -115,7 +115,7 @@ for { set stage 0 } { $stage < 16 } { incr stage } {
     break
   }
   set input [$regs_root findITerm A]
-  set net [odb::dbNet_create $block clock_regs_delay_$stage]
+  set net [odb::dbNet_create $block clock_regs_delay_${stage}_net]
   $net setSigType CLOCK
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clock_regs_delay_$stage]
   $buffer setLocation {*}[$regs_root getLocation]

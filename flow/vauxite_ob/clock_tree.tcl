@@ -11,12 +11,14 @@ proc dbu { microns } {
 }
 
 # Places a clock buffer between two nets and returns its output net
+# The net takes the buffer's name with _net, since a netlist cannot give a
+# cell and a wire one name
 proc clock_buffer { block name master x y input } {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation [dbu $x] [dbu $y]
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net

@@ -54,6 +54,7 @@ export MAX_ROUTING_LAYER = M7
 
 # Power grid
 export PDN_TCL = $(TOP_DIR)pdn.tcl
+export POST_PDN_TCL = $(TOP_DIR)edge_rows.tcl
 export LAYER_PARASITICS_FILE = $(TOP_DIR)layer_rc.tcl
 
 # Scan
