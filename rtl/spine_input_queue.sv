@@ -26,6 +26,16 @@ module spine_input_queue #(
   output logic drop
 );
 
+  // Assertions start after the first reset, since registers power up at
+  // random. Nothing but the assertions reads this flag, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int PTR_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
   localparam int CREDIT_W = $clog2(SLICE_BUFFER + 1);
@@ -113,8 +123,8 @@ module spine_input_queue #(
     else drop <= in_valid && full && !send;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (credits <= CREDIT_W'(SLICE_BUFFER));
     end
   end

@@ -20,6 +20,16 @@ module spine_merge_top #(
   output logic [WIDTH-1:0] pick_data
 );
 
+  // Assertions start after the first reset, since registers power up at
+  // random. Nothing but the assertions reads this flag, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int PTR_W = $clog2(DEPTH);
   localparam int COUNT_W = $clog2(DEPTH + 1);
 
@@ -72,8 +82,8 @@ module spine_merge_top #(
     assign candidate_valid[p] = stored || in_valid[p];
     assign candidate_data[p] = stored ? entry_data[read_ptr] : in_data[p];
 
-    always_ff @(posedge clk) begin
-      if (rst_n) begin
+    always @(posedge clk) begin
+      if (rst_n && checks_on) begin
         assert (!(push && !pull && count == COUNT_W'(DEPTH)));
       end
     end

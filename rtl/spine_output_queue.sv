@@ -23,6 +23,16 @@ module spine_output_queue #(
   input  logic take
 );
 
+  // Assertions start after the first reset, since registers power up at
+  // random. Nothing but the assertions reads this flag, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   localparam int STORE_DEPTH = DEPTH - 1;
   localparam int PTR_W = $clog2(STORE_DEPTH);
   localparam int COUNT_W = $clog2(STORE_DEPTH + 1);
@@ -101,8 +111,8 @@ module spine_output_queue #(
   assign head_valid = stored || arrival_valid;
   assign head_data = stored ? entry_data[read_ptr] : arrival_data;
 
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!(hold && in_valid && slice_live));
     end
   end

@@ -65,6 +65,16 @@ module spine_slice_port
   input  logic slice_init_done
 );
 
+  // Assertions start after the first reset, since registers power up at
+  // random. Nothing but the assertions reads this flag, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   // Slice reset copies, one edge behind the spine reset
   // The copy on the pin drives nothing else, and slice_live gates our use of the
   // slice's outputs. Both are kept, because synthesis would otherwise merge the
@@ -118,8 +128,8 @@ module spine_slice_port
   /* verilator lint_on PINCONNECTEMPTY */
 
   // The dispatcher never sends an event without room for it
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
+  always @(posedge clk) begin
+    if (rst_n && checks_on) begin
       assert (!event_drop);
     end
   end

@@ -41,6 +41,18 @@ model = ["tb/models/fakeram_256x128.v"]
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
+# Fields that the spine fills in, reserved fields, and inputs the slice has
+# no use for
+[[allow]]
+what = "constant_output"
+names = ["lvl_data[3]", "lvl_data[4]", "lvl_data[81]", "lvl_data[82]", "lvl_data[83]", "lvl_data[84]", "lvl_data[85]", "lvl_data[86]", "lvl_data[87]", "lvl_data[88]", "lvl_data[89]", "lvl_data[90]", "lvl_data[91]", "lvl_data[92]", "lvl_data[93]", "lvl_data[94]", "lvl_data[95]"]
+reason = "instrument bits [4:3] select the slice and the stale flag is the spine's, both put in by the spine; bits [95:82] are reserved"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "test_mode"]
+reason = "slice registers are 32 bits wide and word aligned; the slice has no test logic beyond scan, which scan_en controls"
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
