@@ -100,11 +100,11 @@ the specification. The state column is updated as the runs are made.
        buffers and flops.
      - flat skew script after clock tree synthesis, flat timing at SS and
        FF
-     - open: the spine is now delayed by measurement to the slice
-       registers' median (600 ps against 596 ps at SS, r09), but the slice's
-       own spread (263 to 404 ps from its pin, r08) puts the latest sink near
-       635 ps, over the 595 ps insertion limit; the flat skew script has not
-       run on routed databases yet
+     - open: the spine is delayed by measurement to the slice registers'
+       median, but it was measured on the slice's tree-stage view. On the
+       routed levels (r09) the flat script reads 241.7 ps of skew and
+       757.7 ps of insertion at SS: spine registers 584 to 712 ps, slice
+       registers 471 to 636 ps
    * - DR-9
      - A multiplier in each own entry made an entry about 900 cells and
        the slice about 40,000.
@@ -162,7 +162,8 @@ the specification. The state column is updated as the runs are made.
        bound.
      - floorplan check in CI, placed timing at SS
      - slice 176.04 um tall, placed at -19.7 ps at SS (r04); the floorplan
-       check passes in CI
+       check passes in CI; routed, the slice misses setup by 267 ps at SS
+       on nets that no repair saw after routing (r08)
    * - DR-15
      - An instrument enabled again kept its own entries' tick, ahead and
        generation from the old book.

@@ -91,18 +91,51 @@ reach that figure.
      - 
      - 89,200 (placed)
 
+   * - r07a
+     - slice, 0aeeabf
+     - clock tree
+     - -116 ps
+     - -32.6 ns
+     - +7.9 ps
+     - 
+     - 
+     - 
+     - 
+   * - r08
+     - slice, 0aeeabf
+     - GDS, full sign-off
+     - -267 ps
+     - 
+     - -51.6 ps
+     - 0
+     - pass
+     - 
+     - 83,172
+   * - r09
+     - top, 0aeeabf
+     - GDS, full sign-off
+     - met
+     - 0
+     - -28.3 ps
+     - 0
+     - 
+     - 
+     - 37,869
+
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
-``r06_slice_clock_tree.rst``.
+``r06_slice_clock_tree.rst``, ``r07_slice_tree_again.rst`` (r07a and the
+tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
-``r05_top_global_route.png``.
+``r05_top_global_route.png``, ``r08_slice_routed.png``,
+``r09_top_routed.png``.
 
 The top's figures in r05 leave out the paths inside the slices (the slice
 is a macro there). Flat timing across both levels, the clock tree of the
 slice, routing, DRC, LVS and IR drop have not been run to completion on any
 database yet.
 
-Verification figures of commit 4e90993, from ``signoff run --only
+Verification figures of commit 0aeeabf, from ``signoff run --only
 bench,coverage,mutants`` at each level (the slice is tested where it stands,
 through the top's bench):
 
@@ -122,16 +155,21 @@ through the top's bench):
      - 2.00
      - 2.00
    * - lines and branches covered
-     - 99.6%, 98.3%
-     - 
+     - 99.6%, 98.7%
+     - 99.5%, 98.7%
    * - mutants caught, all modules
-     - 28 of 30
      - 29 of 30
+     - 30 of 30
    * - mutants caught, control logic
-     - 17 of 20
-     - 16 of 20
+     - 18 of 20
+     - 18 of 20
 
-Surviving mutants without a test yet: slice 27 (a stash slot compare; the
-loss it causes is repaired by the next displacement unless none follows),
-and at the top 13 (``slice_input_buffer.sv:42``, a push while full that the
-credits never allow) and 21 (the clock-gate model's enable latch).
+Surviving mutants without a test: top 13 (``slice_input_buffer.sv:42``, a
+push into a full buffer, which the two event credits never allow: at most
+two events are ever sent and not yet taken), top 106 (a level-word check
+that only matters for three or more flipped bits, where error injection
+flips at most two), top 109 (the scrubber may issue one or two extra slots
+in idle cycles after its last one), slice 95 (an enable issued while the old
+epoch is still being retired, which shows only after the 2-bit epoch wraps
+within one scrub pass) and slice 107 (a counter increment that only differs
+under a one-cycle slice reset landing on a counted event).

@@ -42,3 +42,71 @@ first pass of the detailed router had left 15,840 violations in 49 minutes:
    * - detailed router, violations after the first pass
      - 15,840 (49 min, 4 threads)
      - 14,054 (14 min, 8 threads)
+   * - detailed router, to no violations
+     - stopped
+     - 52 min, 8 threads
+
+Two faults then stopped the final stages, and both are fixed in the flow
+(589b6c2). The spine's bottom row sat on the die edge, which clips its VSS
+rail to 18 nm, so no via reached it and the final report stopped with
+PSM-0069; ``edge_rows.tcl`` now removes that row, its 35 fillers, taps and
+edge cells and the clipped rail after the power grid. On this run the same
+script was applied to the routed database. And each clock buffer of the
+trunk shared its name with its output net, which sign-off's Yosys refused in
+``final.v``; the nets now end in ``_net``, and on this run the ten nets were
+renamed in the final database and its netlist and parasitics written again.
+The picture is ``r09_top_routed.png``: slices blue, spine flops green, the
+keep-out the empty square a third of the way up the spine.
+
+Sign-off (``signoff run signoff/vauxite_ob.toml``, slices as the views of
+r08's routed slice):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - lock, design, size, bench, coverage, gatesim
+     - pass
+   * - placement, grid, routing, antenna, macros, parasitics, corners, sdc,
+       power, lvs
+     - pass (each also reported its pending row as no longer needed)
+   * - crossings, equiv, structure
+     - failed on missing configuration (the bridge's crossings, the slices'
+       rewired scan inputs, reserved bits); with the entries of f993fc2 all
+       three pass
+   * - slack
+     - setup met; hold -30.7 ps at SS and -28.3 ps at FF, 386 to 546
+       endpoints, all from slice outputs into the spine (for example
+       ``u_slice2/lvl_data[2]``)
+   * - electrical
+     - 9 pins over the 320 ps slew limit, worst 353 ps
+   * - ir
+     - VDD 2.67% (18.7 mV) against the top's 2.0%; VSS within it
+
+Flat timing across both levels (``scripts/flat_checks.sh final``, extracted
+parasitics of both levels):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup WNS
+     - hold WNS
+   * - func, SS
+     - -266.8 ps (inside the slices, as r08)
+     - -56.9 ps
+   * - func, FF
+     - +184.6 ps
+     - -51.6 ps
+   * - shift, SS
+     - +370.2 ps
+     - -67.1 ps
+
+The hold misses at the slice outputs come from the spine's clock. Its delay
+to the slice registers was set on the tree-stage view of r08, whose median
+insertion (365 ps) the routed slice does not keep: the slice's registers now
+sit at about 551 ps from the top pin, and the spine at about 600 ps, so a
+slice output reaches a spine register that is clocked about 50 ps late.
+``SLICE_CLOCK_INSERTION_PS`` must come from the routed slice, and the top's
+hold repair must run on the routed slice's views.

@@ -11,7 +11,7 @@ spine (dispatch, queues, merge, APB registers), and the hardened partition
 table in four 256x128 SRAMs with a 16-entry stash, eight 128x64 level banks
 and 16 own-order entries.
 
-![Top level after global route: four slices as boxes, the spine between them, the keep-out in red](runs/r05_top_global_route.png)
+![Top level routed (r09): the four slices in blue, the spine's flops in green, the keep-out the empty square a third of the way up](runs/r09_top_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -21,37 +21,43 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Not signed off.** The RTL, the reference model and the testbench are
-complete and pass at both levels. The first routing of both levels is under
-way: the slice (run r08, RTL 0aeeabf) is in detailed routing, and the top,
-built on the slice's tree-stage views, has passed its tree and global route.
-No full `signoff run` has been made yet, so every check that needs a routed
-database stands open in `signoff/pending`.
+**Not signed off.** Both levels have been routed to GDS once and run through
+a full `signoff run` (runs r08 and r09, RTL of 0aeeabf, which differs from
+the current RTL by an equivalent restructure in `own_array` and by
+simulation-only assertion flags). The slice misses setup by 267 ps at SS and
+hold by 52 ps at FF, with 510 slew misses, all from routed nets that no
+repair saw after global routing; the top meets setup and misses hold by
+31 ps at the slice outputs, because its spine clock was balanced on the
+slice's tree-stage view, and its VDD drop is 2.67% against 2.0%. Every other
+check of both runs passes or was passed with the configuration entries that
+the runs showed missing. The open items, each with its figure, are in
+`signoff/pending`, and the RTL is not frozen.
 
 ## Targets and results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| event-to-update latency, each slice | at most 16 cycles | 15, 15, 15, 15 (worst: first pro-rata update) | `signoff run --only bench`, commit 697a745 |
+| event-to-update latency, each slice | at most 16 cycles | 15, 15, 15, 15 (worst: first pro-rata update) | `signoff run --only bench`, commit f993fc2 |
 | cycles per event, one saturated slice | 2.0 | 2.00 | same run |
-| bench runs | all pass | 11 of 11 | same run |
+| bench runs | all pass | 11 of 11 on RTL; every run on the slice's synthesised and routed netlists passes (gatesim) | same run; `signoff run --only gatesim` on r08, commit f993fc2 |
 | coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.7% | `signoff run --only bench,coverage,mutants`, commit 0aeeabf |
-| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | same run |
+| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | same run; the slice's figures again in the full run of r08 |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
-| slice timing at SS after the tree (flow's estimate) | no negative slack | -44.9 ps setup, +8.0 ps hold | r08 (runs/r07_slice_tree_again.rst) |
-| top timing after the tree (flow's estimate, slice as its view) | no negative slack | +52.9 ps setup, +5.0 ps hold | r09 |
-| flat timing, extracted, SS and FF | no negative slack | not run: no routed database | open |
-| clock skew across both levels | at most 100 ps | not measured flat; inside the slice, registers 324 to 400 ps and macros 263 to 404 ps at SS | r08 |
-| insertion delay across both levels | at most 595 ps | about 635 ps at the latest slice register (231 ps to the slice pin plus up to 404 ps inside), an estimate after the trees | r08, r09 |
-| SLVT share | at most 28% | slice 4.5%, top 0% (after the trees) | r08, r09 |
-| static IR drop | 1.0% slice, 2.0% top | not run | open |
+| slice setup and hold, extracted, SS and FF | no negative slack | setup -267 ps at SS, hold -51.6 ps at FF | r08, full `signoff run` |
+| top setup and hold, extracted, slices as views | no negative slack | setup met, hold -30.7 ps at SS and -28.3 ps at FF | r09, full `signoff run` |
+| flat timing across both levels, extracted | no negative slack | setup -266.8 ps (SS, inside the slices), hold -67.1 ps (SS, shift) | r09, `scripts/flat_checks.sh final` |
+| clock skew across both levels | at most 100 ps | 241.7 ps at SS | r09, `scripts/clock_tree.tcl` |
+| insertion delay across both levels | at most 595 ps | 757.7 ps at SS | same run |
+| SLVT share | at most 28% | slice 4.5%, top 0% | r08, r09 |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.77% VDD and 0.80% VSS; top 2.67% VDD | r08, r09, full `signoff run` |
+| DRC, LVS, antennas | clean | slice: pass (ASAP7 has no antenna rules); top: not yet judged | r08; r09 |
+| routing | no violation | both levels routed with no violation | r08, r09 |
 | scan shift through every chain | pass | pass, 2,304 bits through 9 chains (placed netlists of r05) | `scripts/scan_shift.sh` |
-| slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries; 83,172 after the tree | r03, r08 |
-| spine cells | about 16,000 (estimate) | 34,218; 37,466 after the tree | synthesis of RTL a4bd258, r09 |
+| slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries; 83,172 routed | r03, r08 |
+| spine cells | about 16,000 (estimate) | 34,218; 37,869 routed | synthesis of RTL a4bd258, r09 |
 | SRAMs | 48 | 48 | design |
 | slice utilization at start | 53% | 49% | r04 |
 | die | about 340 x 364 um | 449.118 x 364.23 um | r05 |
-| DRC, LVS, antennas | clean | not run | open |
 
 The slice is 2.6 times its planned size, mostly the order-table pipeline
 (about 39,000 cells with stash, forwarding and speculative error
@@ -79,7 +85,14 @@ both levels. The last line counts the steps that passed and failed.
 
 ## Build
 
-`make place` builds both levels through placement; `make slice` and
-`make top` run each level's flow as far as it goes; `make signoff` rebuilds
-every level and runs the sign-off command. Every stage keeps a content hash
-of its inputs under `build/` and reruns only when they change.
+`make place` builds both levels through placement. `make slice` builds the
+slice to GDS and writes its abstract (LEF and a Liberty view per corner,
+each in a session of its own); `make top` then builds the top to GDS with
+the slice's GDS merged in. `make signoff` does both and runs the sign-off
+command at both levels, then the project's own checks
+(`scripts/flat_checks.sh final`: flat timing, budgets, clock tree, SLVT
+share, scan shift) and the four-state simulation; it fails if any of them
+does. Every stage keeps a content hash of its inputs under `build/` and
+reruns only when they change. The runs of r08 and r09 were made stage by
+stage with the same flow settings, and two fixes to the top's routed
+database that the flow now makes itself are described in r09.
