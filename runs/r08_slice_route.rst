@@ -43,7 +43,18 @@ Sign-off, by check (the tool's own lines, shortened):
    * - gatesim
      - every run failed at its first edge on a spine assertion
        (``spine_input_queue.sv:118``) that fired before the reset
-       synchroniser had reset the spine; fixed in f993fc2
+       synchroniser had reset the spine; with the fix of f993fc2, all 22
+       runs pass (``--only gatesim``)
+   * - mutants
+     - 30 of 30 and 18 of 20 caught
+   * - rtl
+     - 309 of 9,167 registers and 7 level-bank address inputs differ from
+       the RTL. The trail starts at ``level_path.w_update`` and
+       ``zero_busy[1]``, which the check finds unmatched; equivalence with
+       the synthesised netlist and every gate-level run pass, and the
+       difference is not yet explained
+   * - record
+     - open: no run has passed, so ``runs/signoff.csv`` is not written
 
 Cause of the timing misses. The flow's own estimate after the tree was
 -44.9 ps; sign-off's -267 ps comes from nets that the router made long and
@@ -54,5 +65,7 @@ the same kind. The hold misses are flop-to-flop hops behind one clone of a
 clock gate whose net was left with a 236 ps slew. Both point to repair after
 global routing, and to sizing the cloned gates, in the next slice run.
 
-Not run in this record: flat timing and the clock checks across both
+The DRC deck ran on 76 of the slice's 378 windows, a sample that sign-off
+draws, and 28,112 markers lie in 16 rules that stock blocks also break,
+which it does not judge. Flat timing and the clock checks across both
 levels are in r09.
