@@ -88,3 +88,39 @@ proc port_source_net { block bterm } {
     set net [[[[lindex $loads 0] getInst] findITerm Y] getNet]
   }
 }
+
+# Scan flops in snake order, one clock branch after another
+# Each entry is {band key name inst}, where key runs east on even bands and
+# west on odd ones. Flops behind one clock gate are clocked alike, while a
+# gated branch and the free flops differ by the insertion delay below the
+# gate, so a hop between them needs hold delay in shift. Each branch is
+# walked as one run of the snake, and the runs follow in the order of their
+# mean place along it.
+proc branch_snake { flops } {
+  set flops [lsort -integer -index 1 [lsort -index 2 $flops]]
+  set flops [lsort -integer -index 0 $flops]
+  set branches [dict create]
+  set position 0
+  foreach entry $flops {
+    set clock_net [[[lindex $entry 3] findITerm CLK] getNet]
+    set branch [expr { $clock_net == "NULL" ? "" : [$clock_net getName] }]
+    dict lappend branches $branch [list $position [lindex $entry 3]]
+    incr position
+  }
+  set runs {}
+  dict for {branch members} $branches {
+    set sum 0
+    foreach member $members {
+      incr sum [lindex $member 0]
+    }
+    lappend runs [list [expr { double($sum) / [llength $members] }] $members]
+  }
+  set ordered {}
+  foreach run [lsort -real -index 0 $runs] {
+    foreach member [lindex $run 1] {
+      lappend ordered [lindex $member 1]
+    }
+  }
+  utl::info FLW 924 "[llength $ordered] scan flops in [dict size $branches] clock branches"
+  return $ordered
+}

@@ -6,51 +6,21 @@ set chains $::env(SCAN_CHAINS)
 set sync_first_stage [env_var_or_empty SCAN_SYNC_FIRST_STAGE]
 
 # Scan flops in snake order, one clock branch after another
-# The core is cut into bands a few rows tall, walked east and west in turn.
-# Flops behind one clock gate are clocked alike, while a gated branch and the
-# free registers differ by the insertion delay below the gate, so a hop from
-# one to the other needs hold delay in shift. Each gate's flops, and the free
-# flops, are therefore walked as one run of the snake, and the runs follow
-# each other in the order of their mean place along it. Cutting that one path
-# into equal pieces keeps each chain local and the chains within one flop of
-# each other in length.
+# The core is cut into bands a few rows tall. Cutting the snake into equal
+# pieces keeps each chain local and the chains within one flop of each
+# other in length.
 set core [$block getCoreArea]
 set band_height [expr { [ord::microns_to_dbu $::env(SCAN_BAND_UM)] }]
-set snake {}
+set entries {}
 foreach inst [$block getInsts] {
   if { ![regexp {^SDF} [[$inst getMaster] getName]] } {
     continue
   }
   lassign [$inst getLocation] x y
   set band [expr { ($y - [$core yMin]) / $band_height }]
-  set key [expr { $band % 2 ? -$x : $x }]
-  set clock_net [[$inst findITerm CLK] getNet]
-  set branch [expr { $clock_net == "NULL" ? "" : [$clock_net getName] }]
-  lappend snake [list $band $key [$inst getName] $inst $branch]
+  lappend entries [list $band [expr { $band % 2 ? -$x : $x }] [$inst getName] $inst]
 }
-set snake [lsort -integer -index 1 [lsort -index 2 $snake]]
-set snake [lsort -integer -index 0 $snake]
-set branches [dict create]
-set position 0
-foreach entry $snake {
-  dict lappend branches [lindex $entry 4] [list $position $entry]
-  incr position
-}
-set runs {}
-dict for {branch members} $branches {
-  set sum 0
-  foreach member $members {
-    incr sum [lindex $member 0]
-  }
-  lappend runs [list [expr { double($sum) / [llength $members] }] $branch $members]
-}
-set flops {}
-foreach run [lsort -real -index 0 $runs] {
-  foreach member [lindex $run 2] {
-    lappend flops [lindex $member 1]
-  }
-}
-utl::info FLW 924 "[dict size $branches] clock branches among the scan flops"
+set flops [branch_snake $entries]
 set total [llength $flops]
 if { $total < $chains } {
   utl::error FLW 920 "$total scan flops for $chains chains"
@@ -59,10 +29,7 @@ if { $total < $chains } {
 for { set chain 0 } { $chain < $chains } { incr chain } {
   set first [expr { $chain * $total / $chains }]
   set last [expr { ($chain + 1) * $total / $chains - 1 }]
-  set members {}
-  foreach entry [lrange $flops $first $last] {
-    lappend members [lindex $entry 3]
-  }
+  set members [lrange $flops $first $last]
 
   # A chain must not end on a synchroniser's first stage, whose output may
   # be metastable at scan_out. The nearest other flop takes the last place.

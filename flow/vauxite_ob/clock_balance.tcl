@@ -51,6 +51,20 @@ proc spine_medians { block } {
   return $medians
 }
 
+# One delay buffer ahead of a clock buffer's input, on the same spot
+proc delay_ahead { block target master name } {
+  set input [$target findITerm A]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}[$target getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [$input getNet]
+  $input disconnect
+  $input connect $net
+  [$buffer findITerm Y] connect $net
+}
+
 # Root of the ungated register tree, on the spine net
 set spine_net [$block findNet clock_spine_net]
 set regs_root ""
@@ -94,16 +108,7 @@ for { set stage 0 } { $stage < 16 } { incr stage } {
   if { $ungated >= $target - 10.0 } {
     break
   }
-  set input [$spine_buffer findITerm A]
-  set net [odb::dbNet_create $block clock_spine_extra_${stage}_net]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clock_spine_extra_$stage]
-  $buffer setLocation {*}[$spine_buffer getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$input getNet]
-  $input disconnect
-  $input connect $net
-  [$buffer findITerm Y] connect $net
+  delay_ahead $block $spine_buffer $delay_buffer clock_spine_extra_$stage
 }
 utl::info FLW 975 "$stage delay buffers ahead of the spine buffer"
 set ::gated_nets {}
@@ -114,16 +119,7 @@ for { set stage 0 } { $stage < 16 } { incr stage } {
   if { $gated - $ungated < 12.0 } {
     break
   }
-  set input [$regs_root findITerm A]
-  set net [odb::dbNet_create $block clock_regs_delay_${stage}_net]
-  $net setSigType CLOCK
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $delay_buffer] clock_regs_delay_$stage]
-  $buffer setLocation {*}[$regs_root getLocation]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [$input getNet]
-  $input disconnect
-  $input connect $net
-  [$buffer findITerm Y] connect $net
+  delay_ahead $block $regs_root $delay_buffer clock_regs_delay_$stage
 }
 utl::info FLW 972 "$stage delay buffers ahead of [$regs_root getName]"
 

@@ -76,38 +76,8 @@ foreach inst [$block getInsts] {
     default { utl::error FLW 931 "[$inst getName] is clocked by neither clk nor pclk" }
   }
 }
-# Flops behind one clock gate are clocked alike, and a hop between a gated
-# branch and the free flops needs hold delay in shift. Each branch is walked
-# as one run of the snake, and the runs follow in the order of their mean
-# place along it.
-proc snake { flops } {
-  set flops [lsort -integer -index 1 [lsort -index 2 $flops]]
-  set flops [lsort -integer -index 0 $flops]
-  set branches [dict create]
-  set position 0
-  foreach entry $flops {
-    set clock_net [[[lindex $entry 3] findITerm CLK] getNet]
-    dict lappend branches [$clock_net getName] [list $position [lindex $entry 3]]
-    incr position
-  }
-  set runs {}
-  dict for {branch members} $branches {
-    set sum 0
-    foreach member $members {
-      incr sum [lindex $member 0]
-    }
-    lappend runs [list [expr { double($sum) / [llength $members] }] $members]
-  }
-  set ordered {}
-  foreach run [lsort -real -index 0 $runs] {
-    foreach member [lindex $run 1] {
-      lappend ordered [lindex $member 1]
-    }
-  }
-  return $ordered
-}
-set clk_flops [snake $clk_flops]
-set pclk_flops [snake $pclk_flops]
+set clk_flops [branch_snake $clk_flops]
+set pclk_flops [branch_snake $pclk_flops]
 
 proc port_bit { block name index } {
   set bterm [$block findBTerm "$name\[$index\]"]
