@@ -84,8 +84,12 @@ r08's routed slice):
    * - ir
      - VDD 2.67% (18.7 mV) against the top's 2.0%; VSS within it
 
-Flat timing across both levels (``scripts/flat_checks.sh final``, extracted
-parasitics of both levels):
+The project's own checks across both levels (``scripts/flat_checks.sh
+final``, extracted parasitics of both levels): the scan shift simulation
+passes 256 bits through each of the 9 chains of the routed netlists (up to
+5,915 flops a chain), the SLVT share is 4.0%, and the clock tree reads
+241.7 ps of skew and 757.7 ps of insertion at SS (145.7 ps and 464.6 ps at
+FF), against 100 ps and 595 ps. Flat timing:
 
 .. list-table::
    :header-rows: 1

@@ -52,7 +52,7 @@ the runs showed missing. The open items, each with its figure, are in
 | static IR drop | 1.0% slice, 2.0% top | slice 0.77% VDD and 0.80% VSS; top 2.67% VDD | r08, r09, full `signoff run` |
 | DRC, LVS, antennas | clean | slice: pass (ASAP7 has no antenna rules); top: not yet judged | r08; r09 |
 | routing | no violation | both levels routed with no violation | r08, r09 |
-| scan shift through every chain | pass | pass, 2,304 bits through 9 chains (placed netlists of r05) | `scripts/scan_shift.sh` |
+| scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 5,915 flops (routed netlists) | r09, `scripts/scan_shift.sh` |
 | slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries; 83,172 routed | r03, r08 |
 | spine cells | about 16,000 (estimate) | 34,218; 37,869 routed | synthesis of RTL a4bd258, r09 |
 | SRAMs | 48 | 48 | design |
