@@ -24,14 +24,17 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 **Not signed off.** Both levels have been routed to GDS once and run through
 a full `signoff run` (runs r08 and r09, RTL of 0aeeabf, which differs from
 the current RTL by an equivalent restructure in `own_array` and by
-simulation-only assertion flags). The slice misses setup by 267 ps at SS and
-hold by 52 ps at FF, with 510 slew misses, all from routed nets that no
-repair saw after global routing; the top meets setup and misses hold by
-31 ps at the slice outputs, because its spine clock was balanced on the
-slice's tree-stage view, and its VDD drop is 2.67% against 2.0%. Every other
-check of both runs passes or was passed with the configuration entries that
-the runs showed missing. The open items, each with its figure, are in
-`signoff/pending`, and the RTL is not frozen.
+simulation-only assertion flags). Open at the slice: setup (-267 ps at SS),
+hold (-51.6 ps at FF), 510 slew misses, clock slew behind cloned clock gates,
+and an unexplained difference in the comparison with the RTL. Open at the
+top: hold at the slice outputs (-30.7 ps at SS), because the spine's clock
+was balanced on the slice's tree-stage view, 9 slew misses, clock slew and
+one port register's skew, a VDD drop of 2.67% against 2.0%, and its DRC,
+which the run had not finished. Across both levels the clock skew is
+241.7 ps and the insertion delay 757.7 ps at SS. Everything else that both
+runs judged passes, some of it after the configuration entries that the runs
+showed missing. Each open item has its figure in `signoff/pending`, and the
+RTL is not frozen.
 
 ## Targets and results
 
