@@ -3,9 +3,10 @@ r09: top tree and route on the slice's tree-stage views
 
 The top was built on the abstract of the slice's r08 database after its
 tree (``ABSTRACT_SOURCE`` 4_cts), so that it could start before the slice
-was routed. Three fixes came from the first top route (r05's database taken
-on to detailed routing on r06's slice views), which was stopped after its
-first pass of the detailed router had left 15,840 violations in 49 minutes:
+was routed. Three fixes came from a first top route, the current spine
+rebuilt on r06's slice views and taken on to detailed routing, which was
+stopped after the router's first pass had left 15,840 violations in 49
+minutes:
 
 - Hold repair had put 9,188 buffers on 6,165 endpoints, 5,566 of them scan
   inputs, a quarter of the top's cells, and most of them in the spine. The
