@@ -27,6 +27,19 @@ if { [lindex [tee -q -s result.string select -list =clock_gate] 0] eq "clock_gat
   }
 }
 
+# Register arrays to flops, one word an element
+# synth's memory passes widen an array whose read ports all take neighbouring
+# elements together (memory_share, opt_mem_widen), and the flops of a widened
+# word are named NAME[w][k] across several elements: names that the RTL gives
+# to other bits, so that a name-based comparison with the RTL pairs the wrong
+# registers. Mapped here without widening, each flop keeps its element's name.
+yosys proc
+opt_clean
+memory -nowiden
+if { [llength [tee -q -s result.string select -list t:\$mem* t:\$memrd* t:\$memwr*]] } {
+  error "memories left after mapping register arrays"
+}
+
 # Coarse synthesis, keeping large modules
 set synth_args [env_var_or_empty SYNTH_ARGS]
 lappend synth_args -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
