@@ -19,6 +19,17 @@ if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
   source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Global routes for every net, as the route stage builds them. The repair
+# reads a net's routes to buffer it (with the extraction alone it can only
+# resize, and r10's slice stayed at -90 ps), and estimates from them the
+# nets that it changes; the routes also guide the detailed route of those
+# nets. The flow's extraction is read afterwards, so that every net the
+# repair leaves alone keeps its extracted parasitics.
+remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+estimate_parasitics -global_routing
+
 # The flow's extraction of the routed database, read for each corner: with
 # one read for both, the fast corner's hold came out 6 ps off sign-off's.
 if { ![file exists $::env(ECO_SPEF)] } {
@@ -46,11 +57,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
-# The level's global-route layers and capacities, as in its route stage
-remove_fillers
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route -start_incremental
-
 # Repair: electrical first, then setup, then hold
 repair_design_helper
 repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_MOVES)
@@ -61,7 +67,9 @@ utl::info FLW 985 "after repair, before routing (changed nets estimated):"
 report_worst_slack -max
 report_worst_slack -min
 
-# Only new and resized cells are legalised: every other cell is locked
+# Only new and resized cells are legalised: every other cell is locked.
+# The global routes of the nets whose cells move are updated after it.
+global_route -start_incremental
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
