@@ -123,9 +123,12 @@ slice-final: slice-route
 
 # ECO on the routed slice: repair on the flow's own extraction of the final
 # layout, then the finish stages again, as the flow variant 'eco'
-# The setup and hold repairs are bounded as after the tree.
+# The hold repair is bounded as after the tree. The setup repair may take
+# 1,000 iterations: on r10's routed slice, 200 left 226 endpoints and
+# -956 ps of TNS, 1,000 left 62 and -243 ps, at about the same WNS (-28.5
+# and -27.4 ps, before the reroute), for 11 more minutes.
 ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
-  ECO_SETUP_MOVES=200 ECO_HOLD_BUFFER_PERCENT=5
+  ECO_SETUP_MOVES=1000 ECO_HOLD_BUFFER_PERCENT=5
 
 slice-eco: slice-final
 	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final flow/common/eco.tcl $(SLICE_CONFIG),$(ECO_RUN),\
