@@ -148,3 +148,56 @@ arrays' flops renamed before mapping), and is not made yet.
 
 The picture is ``r10_slice_routed.png`` (macros blue, flops green, other
 cells grey).
+
+The ECO stage again, with global routes (742990a)
+-------------------------------------------------
+
+With the extraction alone, ``repair_timing`` builds no buffered net
+(RSZ-0075, one warning a try) and can only resize, which is why the first
+ECO stopped near -90 ps. The stage now runs the global router over the
+routed layout first, estimates from its routes, and then reads the
+extraction for each corner, so that nets the repair leaves alone keep their
+extracted parasitics. Run on the same routed slice by the Makefile's
+commands (flow variant ``eco``, 8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup WNS (SS)
+     - hold WNS (FF)
+     - notes
+   * - read
+     - -226.29 ps (1,581 endpoints)
+     - -36.27 ps
+     - as sign-off read them
+   * - slew and capacitance repair
+     - 
+     - 
+     - 71 slew and 1 capacitance misses, 102 buffers in 70 nets
+   * - setup repair, 200 iterations
+     - -28.54 ps (226 endpoints, TNS -956 ps)
+     - 
+     - 69 buffers, 1,421 cells resized of which 1,369 Vt swaps, 2 clones
+   * - hold repair
+     - -28.54 ps
+     - +8.01 ps
+     - 187 hold buffers
+   * - to route again
+     - 
+     - 
+     - 1,757 cells new or resized, 4,238 nets
+
+The same repair with 1,000 setup iterations (a copy of the script that
+stops before routing) ended at -27.38 ps with 62 endpoints and -243 ps of
+TNS, 11 minutes longer; the Makefile now allows 1,000 (1bf5129).
+
+The detailed route of the 4,238 nets left 15,683 violations after its first
+pass and 2,331 after its second, and then stopped at DRT-1231 as before, at
+the same two scan inputs of untouched registers
+(``level_path/lvl_data[13]``, ``own_entries/entry_handle[0][8]``), about
+35 minutes in. The script read both pins from the router's output, took the
+wires off their nets (``level_path/_00129_`` and ``own_entries/_02445_``)
+and started the route again (FLW-0988). That second attempt was stopped by
+hand two minutes in, to give its 30 GB to the detailed route of r11, so
+whether the retry routes clean is not known from this run.
