@@ -150,3 +150,14 @@ their pending rows for the base layout were still listed, and those rows
 are removed. The other checks (drc, lvs, ir, gatesim, mutants and the
 rest) have not been run on the ECO's layout, and the flat checks above are
 of the layout before it.
+
+The design-rule check of the ECO's layout was then run on its own
+(``signoff run signoff/vauxite_ob.toml -j 3 -D slice_views=<r10's routed
+slice> -D top_variant=eco --only drc``, a run with no lock check, in a
+clone of c7c8324, whose configuration is the current one for this check).
+It took 5,300 s and passed its items; the tool reported FAIL only because
+the pending row for this check was still listed, which is now removed. Its
+lines: "the deck ran on 333 of the die's 1665 windows; --seed draws
+others" and "194970 markers lie in 17 rules that stock blocks break too,
+and are not judged". LVS, IR drop and gatesim have still not been run on
+the ECO's layout.
