@@ -1,0 +1,136 @@
+r11: the slice with registers mapped by element and the ECO on global routes
+============================================================================
+
+The slice was built again from synthesis with ``make slice`` (8 threads) on
+the RTL of f993fc2 and the flow of 013e46e. What changed against r10, and
+why (each from r10's reports):
+
+- Synthesis now maps register arrays to flops before its memory passes,
+  without widening them (74f5870). In r10 Yosys had merged the unpacked
+  arrays ``own_entries.entry_*`` and ``level_path.zero_count`` into wide
+  words whose flops took names that the RTL gives to other bits, so the rtl
+  check paired 310 registers wrongly. Each flop now keeps its element's
+  name (``zero_count`` as 8 words of 7 bits, ``entry_ahead`` as 16 of 38).
+  The slice's cell area after synthesis went from 18,077 to 18,203 um2.
+- The ECO stage routes every net globally before its repair and estimates
+  from those routes, then reads the extraction for each corner (742990a),
+  and may take 1,000 setup iterations (1bf5129); see the last section of
+  ``r10_slice_eco.rst``.
+
+The run was made twice. The first, on an earlier machine, went through the
+ECO's repair and into its detailed route before the machine was replaced
+and its files were lost; the figures from its logs that are quoted below
+are marked "first run". The second, on this machine from a clean build
+folder, repeated every figure of the first that both runs reached: 966,550
+um of global routes after 20 extra iterations, 1,186 hold buffers in the
+tree step, -34.09 ps and +7.60 ps after it, and 28,957 violations after the
+first pass of detailed routing. At a fixed thread count the flow repeats.
+
+Figures by stage (the flow's own, SS for setup and FF for hold, with the
+parasitics each stage has):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - parasitics
+     - setup WNS
+     - hold WNS
+     - notes
+   * - placement, after its repair
+     - placement estimate
+     - -1.82 ps (TNS -9.16 ps)
+     - 
+     - 
+   * - after the tree and its repair
+     - placement estimate
+     - -34.09 ps
+     - +7.60 ps
+     - 1,186 hold buffers
+   * - global route, before repair
+     - global routes
+     - -183.0 ps (3,345 endpoints)
+     - 
+     - 0 overflow after 20 extra iterations, 966,550 um (first run)
+   * - global route, after repair
+     - global routes
+     - -31.4 ps (665 endpoints)
+     - -19.2 ps
+     - the step took 32 minutes (first run)
+   * - detailed route
+     - the flow's extraction
+     - -78.05 ps
+     - -15.46 ps
+     - 28,957, 4,385 and 3,537 violations after the first three passes,
+       1 h 33 min on 8 threads, 33.5 GB (first run)
+   * - ECO, after repair
+     - global routes, extraction on unchanged nets
+     - -39.39 ps
+     - +8.03 ps
+     - 856 cells new or resized, 2,037 nets to route again (first run)
+
+The first run's ECO detailed route left 7,497 violations after its first
+pass and 1,589 after its second, and then stopped with DRT-1231 at
+``pipeline/s2_op[35]$_DFFE_PP_/D``, a register that the ECO had not
+touched. The script took the wires off that pin's net
+(``pipeline/_04846_``) and started again; that second attempt had reached
+its second pass (30,689 and 5,814 violations, 35 GB) when the machine was
+replaced.
+
+The comparison with the RTL
+---------------------------
+
+With the new synthesis the rtl check passes on the slice's post-tree
+netlist. The layout was not finished, so it was run as a probe: the
+database after the tree stood in for the final one
+(``signoff run signoff/book_slice.toml --only rtl -D slice_variant=rtlprobe``,
+with ``6_final.odb`` of the variant ``rtlprobe`` a link to ``4_cts.odb``).
+The probe passed on both runs' databases (732 s on the first, 1,334 s on
+this machine beside the detailed route). The tool's notes on it: "compared
+only with scan_en = 0, test_mode = 0", the eight ``scan_out`` outputs not
+compared, and "not a full proof: 1121 of 29326 compare points rest on 20000
+random cycles" (the read addresses of ``pipeline.g_way[3].way.ram`` among
+them). Its verdict line was FAIL only because the pending row for the rtl
+check was still listed ("nothing fails under the pending row book_slice:rtl:
+remove the row"); the row is removed. The check's figures on the final
+layout come with its full run.
+
+Where the router crowds
+-----------------------
+
+The slice's die is 204.552 by 176.04 um. From west to east: the ports and
+own-order entries, the west column of level banks (x 84.39 to 92.75,
+mirrored, pins east), the level channel (22 um), the east column of banks
+(x 114.75 to 123.11, pins west), the table-logic channel (24 um, no macro
+pins), the west SRAM column (x 147.11 to 163.83, mirrored, pins east), the
+compare channel (24 um) and the east SRAM column (x 187.83 to 204.55, pins
+west). All eight banks' pins face the level channel, and all four SRAMs'
+pins face the compare channel.
+
+``scripts/guide_detour.py`` compares each net's guides with the box of its
+pins on the global-routed database. On this run's ``5_1_grt.odb``, 157 of
+95,659 nets have guides that reach more than 20 um beyond their pins. By
+25-um tile of their pins' centre, 24 lie at x 100 to 125, y 100 to 125 and
+16 just north of it, 22 at x 75 to 100, y 25 to 50, and 9 and 6 more in the
+level channel further south: the mouth of the level channel. 23, 17 and 11
+lie at x 150 to 175 (the west SRAM column's pin edge and the compare
+channel). The net that reaches furthest, ``pipeline/_08880_``, has pins
+within an 18.5-um half perimeter at (121.0, 111.6) and guides 59.2 um
+beyond them. A clock leaf, ``clknet_1_1__leaf_pipeline\/_36636__clone_1``,
+reaches 46.9 um beyond its pins at the compare channel, the kind of leaf
+that breaks the clock slew limit once detail-routed (r10's
+``s5_held[25]``). Run on a guide file with a line it cannot parse, the
+script stops with that line and exits 1.
+
+Floorplan trials, judged at global route
+----------------------------------------
+
+r12 (first run's machine, 4 threads, stopped after global route): the west
+SRAM column unmirrored, so that its pins face the table-logic channel and
+the two SRAM columns share the compare channel's load between two channels.
+It came out worse: after the tree -54.3 ps (r11 -34.1), 29 extra
+global-route iterations (20), 987,774 um of routes (966,550) and -325.5 ps
+before the global-route repair (-183.0), though on fewer endpoints (2,462
+against 3,345). Why the logic placed worse was not looked into. Not taken.
+Its thread count (4) was not r11's (8), so part of the difference may be
+the placer's, not the floorplan's.
