@@ -141,15 +141,37 @@ reach that figure.
      - 
      - 
      - 
+   * - r11
+     - slice, f993fc2
+     - ECO repair (detailed route of the ECO not finished)
+     - -78.1 ps routed, -39.4 ps after ECO repair (flow's figures)
+     - 
+     - +8.0 ps (flow's figure)
+     - 0
+     - 
+     - 
+     - 
+   * - r12
+     - slice, f993fc2 (trial)
+     - global route
+     - -325.5 ps before repair
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
 ``r06_slice_clock_tree.rst``, ``r07_slice_tree_again.rst`` (r07a and the
 tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
-``r10_slice_eco.rst``, ``r10_top_route.rst``.
+``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
+the floorplan trials r12 and r13).
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
-``r09_top_routed.png``.
+``r09_top_routed.png``, ``r10_slice_routed.png``,
+``r10_top_routed.png``.
 
 The top's figures in r05 leave out the paths inside the slices (the slice
 is a macro there). Flat timing across both levels, the clock tree of the

@@ -21,35 +21,36 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Not signed off.** The last full runs are r10 (RTL of f993fc2, the current
-RTL; the slice's flow of d11c966, the top's flow of 8ad241b and the ECO
-script of 5a2e318; see `runs/r10_slice_eco.rst` and
-`runs/r10_top_route.rst`): the slice built from synthesis, routed and run
-through a full `signoff run` (SIGNOFF OPEN), and the top routed on the
-slice's global-route views and run through a full `signoff run` on the
-routed slice's own views. Both `make slice` and `make top` now end in an ECO
-stage. On the slice it stopped in its detailed route (DRT-1231, since
-handled by the script, not yet rerun), so the slice's figures are of the
-layout before it; the top's ran through by hand (same script and flow
-variant) on the routed slice's views. None of the figures was made by one
-`make signoff`: the top was built with the slice's views passed by hand.
+**Not signed off.** The last complete runs are r10 (RTL of f993fc2, the
+current RTL; see `runs/r10_slice_eco.rst` and `runs/r10_top_route.rst`).
+r11 (`runs/r11_slice.rst`, flow of 013e46e) rebuilds the slice with two
+fixes that r10 called for: synthesis maps register arrays by element, and
+the ECO stage routes globally before its repair so that it can buffer. r11
+has no final layout yet: its first attempt reached the ECO's detailed route
+before its machine was replaced, and its rerun matched it figure for figure
+as far as both went. On r11's post-tree netlist the rtl check passes (a
+`--only rtl` probe). None of the figures was made by one `make signoff`:
+r10's top was built with the slice's views passed by hand.
 
-Open at the slice: setup -226 ps at SS (1,584 endpoints), hold -36.3 ps at
-FF (21 endpoints), 95 slew misses, clock slew 109 ps at TT on 7 pins, port
-skew 101 ps on 21 port registers, and the comparison with the RTL, which
-pairs the wrong bits of two register arrays because of the names that
-synthesis gives them (explained in r10, not yet fixed). At the top, the
-full run of the routed layout passed clocks and IR drop (0.59% VDD, 0.50%
-VSS) and missed hold by 2.5 ps at FF on 2 endpoints, with 9 slew misses up
-to 347 ps; the top's ECO stage then produced a layout on which slack
-(setup +15.5 ps at SS, hold +4.9 ps at FF), electrical and clocks pass, in
-a run of those checks only (`--only`; drc, lvs, ir, gatesim and the rest
-not run on it). The top's DRC has no result yet, and its level check
-cannot pass while the slice's run does not. Across both levels, flat
-timing is -226 ps setup (inside the slices) and -37.3 ps hold, and the
-clock tree misses its skew and insertion targets by more than before
-(292.1 ps and 863.8 ps at SS). Each open item
-has its figure in `signoff/pending`, and the RTL is not frozen.
+Open at the slice (r10's routed layout, before its ECO): setup -226 ps at
+SS (1,584 endpoints), hold -36.3 ps at FF (21 endpoints), 95 slew misses,
+clock slew 109 ps at TT on 7 pins and port skew 101 ps on 21 port
+registers. r11's flow estimates after its ECO repair were -39.4 ps setup
+and +8.0 ps hold, before the reroute. Global routing crowds at the mouth
+of the channel between the level banks and at the compare channel
+(`scripts/guide_detour.py`, r11); floorplan trials are recorded in r11. At
+the top (r10), the full run of the routed layout passed clocks and IR drop
+(0.59% VDD, 0.50% VSS) and missed hold by 2.5 ps at FF on 2 endpoints, with
+9 slew misses up to 347 ps; the top's ECO layout passes slack (setup +15.5
+ps at SS, hold +4.9 ps at FF), electrical, clocks and, in a run of its own,
+DRC (333 of 1,665 windows); LVS, IR drop and gatesim were not run on it.
+The top's level check cannot pass while the slice's run does not. Across
+both levels, flat timing is -226 ps setup (inside the slices) and -37.3 ps
+hold, and the clock tree misses its skew and insertion targets (292.1 ps
+and 863.8 ps at SS); the slice alone spans 522 to 696 ps of insertion, so
+these targets need a different tree, not repair. Each open item has its
+figure in `signoff/pending`, and the RTL is not frozen. `make ci` passed
+7 of 7 steps in a clean clone of 013e46e with an empty HOME.
 
 ## Targets and results
 
@@ -68,7 +69,7 @@ has its figure in `signoff/pending`, and the RTL is not frozen.
 | insertion delay across both levels | at most 595 ps | 863.8 ps at SS (r09: 757.7 ps), at the spine's APB bridge registers | same run |
 | SLVT share | at most 28% | 7.7% of both levels' cells | r10, `scripts/flat_checks.sh final` (`scripts/vt_share.py`) |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.81%; top 0.59% VDD and 0.50% VSS with the bump sources | r10, full `signoff run` at each level |
-| DRC, LVS, antennas | clean | slice: DRC and LVS pass (ASAP7 has no antenna rules); top: LVS passes, DRC see `signoff/pending` | r10 |
+| DRC, LVS, antennas | clean | slice: DRC and LVS pass (ASAP7 has no antenna rules); top: LVS passes on the routed layout, DRC passes on the ECO's layout (333 of 1,665 windows) | r10 |
 | routing | no violation | both levels routed with no violation | r10 |
 | scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 5,915 flops (routed netlists) | r10, `scripts/flat_checks.sh final` (`scripts/scan_shift.sh`) |
 | slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries; 83,883 synthesised and 96,112 placed (with taps and fill) in r10 | r03, r10 |
