@@ -161,6 +161,16 @@ reach that figure.
      - 
      - 
      - 
+   * - r13
+     - slice, f993fc2 (trial)
+     - global route
+     - -278.5 ps before repair, -64.2 ps after
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,

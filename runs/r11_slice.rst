@@ -69,6 +69,15 @@ parasitics each stage has):
      - +8.03 ps
      - 856 cells new or resized, 2,037 nets to route again (first run)
 
+This machine's run finished the detailed route with no violation after 13
+passes (28,957, 4,385, 3,537, 153, 92 and so on to 0), in 2 h 58 min at
+8 threads and 33.3 GB: an hour longer than the first run's, since a trial
+and the rtl probe shared the machine with it. The flow's figures on the
+routed layout, as the ECO read them, were again -78.05 ps setup and -15.46
+ps hold; its repair put 26 buffers in 16 nets for slew and capacitance and
+reached -39.35 ps setup (575 endpoints, TNS -3,105 ps) after 1,000
+iterations, as the first run did.
+
 The first run's ECO detailed route left 7,497 violations after its first
 pass and 1,589 after its second, and then stopped with DRT-1231 at
 ``pipeline/s2_op[35]$_DFFE_PP_/D``, a register that the ECO had not
@@ -134,3 +143,22 @@ before the global-route repair (-183.0), though on fewer endpoints (2,462
 against 3,345). Why the logic placed worse was not looked into. Not taken.
 Its thread count (4) was not r11's (8), so part of the difference may be
 the placer's, not the floorplan's.
+
+r13 (this machine, 4 threads, stopped in the hold repair of its global-route
+step): the east column of level banks mirrored, so that its pins face the
+table-logic channel and the eight banks' pins are split over two channels.
+Global routing needed fewer extra iterations (12 against 20) but laid
+1,025,756 um (6% more), and timing was worse at every step: after
+placement's repair -19.05 ps (r11 -1.82), after the tree -44.87 ps with
+1,589 hold buffers (-34.09 ps, 1,186), before the global-route repair
+-278.5 ps on 3,737 endpoints (-183.0 ps, 3,345), after it -64.2 ps (-31.4).
+A likely cause, not checked: the level logic between the columns now has to
+reach pins on both sides of the east column. Not taken. As with r12, its thread count was not r11's.
+
+Both trials point the same way (an inference from two runs, not a
+measurement of its cause): moving macro pins away from the logic that uses
+them cost more than the channel crowding it relieved. The crowding is at the
+mouths of the channels, where the detouring nets lie; the next thing to try
+is keeping those mouths free of cells (soft placement blockages over the
+channel ends, so that the router gets room there), judged at global route
+by the detour count and the pre-repair slack.
