@@ -181,7 +181,7 @@ the floorplan trials r12 and r13).
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
-``r10_top_routed.png``.
+``r10_top_routed.png``, ``r11_slice_routed.png``.
 
 The top's figures in r05 leave out the paths inside the slices (the slice
 is a macro there). Flat timing across both levels, the clock tree of the

@@ -162,3 +162,10 @@ mouths of the channels, where the detouring nets lie; the next thing to try
 is keeping those mouths free of cells (soft placement blockages over the
 channel ends, so that the router gets room there), judged at global route
 by the detour count and the pre-repair slack.
+
+The picture is ``r11_slice_routed.png``, of this machine's routed layout
+before the ECO (``6_final.odb`` of the base variant, drawn by
+``scripts/layout_picture.py``: macros blue, flops green, other cells grey,
+ports red). The compare channel between the two SRAM columns is sparsely
+filled except at its middle, while the channel between the east banks and
+the west SRAM column is packed with flops.
