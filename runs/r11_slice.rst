@@ -169,3 +169,41 @@ before the ECO (``6_final.odb`` of the base variant, drawn by
 ports red). The compare channel between the two SRAM columns is sparsely
 filled except at its middle, while the channel between the east banks and
 the west SRAM column is packed with flops.
+
+Sign-off of the routed layout before the ECO
+--------------------------------------------
+
+``signoff run signoff/book_slice.toml --only slack,electrical,clocks -D
+slice_variant=base`` on this machine's routed slice (the tool's own lines,
+shortened; the other checks were not run on r11):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - r11, routed, before the ECO
+     - r10, routed, before the ECO
+   * - slack
+     - setup -78.051 ps at SS (``pipeline/s4_op[0]`` to
+       ``pipeline/stash_word[10][0]``), 2,210 of 19,637 endpoints, 57.78 ns
+       in all; hold -15.461 ps at FF (``pipeline/s6_code[70]`` to
+       ``pipeline/s6_code[50]``'s scan input), 26 endpoints
+     - setup -226 ps, 1,584 endpoints; hold -36.3 ps, 21 endpoints
+   * - electrical
+     - 12 pins over the 320 ps slew limit at SS, worst 332.4 ps
+       (``pipeline/_47722_/A``); "1 ports meet logic with no buffer or pad
+       between: scan_out[1]"
+     - 95 pins, worst 680 ps
+   * - clocks
+     - clock slew 67.473 ps at TT on 1 of 9,097 clock pins
+       (``pipeline/s6_code[50]``); port skew passes
+     - clock slew 109 ps on 7 pins; port skew 101 ps on 21 registers
+   * - verdict
+     - ``SIGNOFF PARTIAL book_slice (not signed off): 0 passed; open:
+       slack, clocks, electrical``
+     - 
+
+The unbuffered ``scan_out[1]`` is new in r11 and not yet looked into; the
+ECO's slew repair does not insert port buffers, so it may stay after the
+ECO. The ECO's detailed route was still running when this record was
+written.

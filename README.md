@@ -32,11 +32,13 @@ as far as both went. On r11's post-tree netlist the rtl check passes (a
 `--only rtl` probe). None of the figures was made by one `make signoff`:
 r10's top was built with the slice's views passed by hand.
 
-Open at the slice (r10's routed layout, before its ECO): setup -226 ps at
-SS (1,584 endpoints), hold -36.3 ps at FF (21 endpoints), 95 slew misses,
-clock slew 109 ps at TT on 7 pins and port skew 101 ps on 21 port
-registers. r11's flow estimates after its ECO repair were -39.4 ps setup
-and +8.0 ps hold, before the reroute. Global routing crowds at the mouth
+Open at the slice (r11's routed layout, before its ECO, in a `signoff run
+--only slack,electrical,clocks`): setup -78.1 ps at SS (2,210 endpoints),
+hold -15.5 ps at FF (26 endpoints), 12 slew misses up to 332 ps, one port
+(`scan_out[1]`) without a buffer, and clock slew 67.5 ps at TT on one pin;
+port skew passes (r10: -226 ps, -36.3 ps, 95 slew misses, port skew 101
+ps). r11's ECO repair estimated -39.4 ps setup and +8.0 ps hold before its
+reroute, which has not finished. Global routing crowds at the mouth
 of the channel between the level banks and at the compare channel
 (`scripts/guide_detour.py`, r11); floorplan trials are recorded in r11. At
 the top (r10), the full run of the routed layout passed clocks and IR drop
@@ -62,7 +64,7 @@ figure in `signoff/pending`, and the RTL is not frozen. `make ci` passed
 | coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.7% | `signoff run --only bench,coverage,mutants`, commit 0aeeabf |
 | mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 18 of 20; top 29 of 30 and 18 of 20 | same run; the slice's figures again in the full run of r10 |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
-| slice setup and hold, extracted, SS and FF | no negative slack | setup -226 ps at SS, hold -36.3 ps at FF | r10, full `signoff run` (before the ECO stage) |
+| slice setup and hold, extracted, SS and FF | no negative slack | setup -78.1 ps at SS, hold -15.5 ps at FF (r10: -226 ps, -36.3 ps) | r11, `signoff run --only slack,electrical,clocks` of the routed layout before its ECO, flow of 013e46e |
 | top setup and hold, extracted, slices as views | no negative slack | after the ECO stage: setup +15.5 ps at SS, hold +4.9 ps at FF; before it: hold -2.5 ps at FF on 2 endpoints | r10, `signoff run --only` of the ECO's layout; full `signoff run` of the layout before it |
 | flat timing across both levels, extracted | no negative slack | setup -226.1 ps (SS, inside the slices), hold -37.3 ps (SS, shift) and -36.3 ps (FF) | r10, `scripts/flat_checks.sh final` |
 | clock skew across both levels | at most 100 ps | 292.1 ps at SS (r09: 241.7 ps) | r10, `scripts/clock_tree.tcl` |
