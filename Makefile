@@ -127,11 +127,12 @@ slice-final: slice-route
 # 1,000 iterations: on r10's routed slice, 200 left 226 endpoints and
 # -956 ps of TNS, 1,000 left 62 and -243 ps, at about the same WNS (-28.5
 # and -27.4 ps, before the reroute), for 11 more minutes.
+ECO_INPUTS := flow/common/eco.tcl flow/common/netlist_procs.tcl
 ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
   ECO_SETUP_MOVES=1000 ECO_HOLD_BUFFER_PERCENT=5
 
 slice-eco: slice-final
-	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final flow/common/eco.tcl $(SLICE_CONFIG),$(ECO_RUN),\
+	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final $(ECO_INPUTS) $(SLICE_CONFIG),$(ECO_RUN),\
 	  rm -rf $(SLICE_ECO) $(SLICE_WORK)/logs/asap7/book_slice/eco $(SLICE_WORK)/reports/asap7/book_slice/eco && \
 	  mkdir -p $(SLICE_ECO) && \
 	  $(SLICE_ORFS) $(ECO_RUN) ECO_SOURCE=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
@@ -197,7 +198,7 @@ top-final: top-route
 
 # ECO on the routed top, as for the slice
 top-eco: top-final
-	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/final flow/common/eco.tcl $(TOP_CONFIG),$(ECO_RUN),\
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/final $(ECO_INPUTS) $(TOP_CONFIG),$(ECO_RUN),\
 	  rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/vauxite_ob/eco $(TOP_WORK)/reports/asap7/vauxite_ob/eco && \
 	  mkdir -p $(TOP_ECO) && \
 	  $(TOP_ORFS) NUM_CORES=8 $(ECO_RUN) ECO_SOURCE=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) && \

@@ -57,6 +57,21 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Port buffers
+# Scan stitching after the placer's port buffering left scan ports on the
+# chain's flops, which sign-off's electrical check rejects (r11's scan_out[1]).
+source $::env(FLOW_ROOT)/flow/common/netlist_procs.tcl
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net isSpecial] || [port_is_buffered $bterm] } {
+    continue
+  }
+  buffer_port $block $bterm BUFx2_ASAP7_75t_L
+  incr port_buffers
+}
+utl::info FLW 989 "$port_buffers ports buffered"
+
 # Repair: electrical first, then setup, then hold
 repair_design_helper
 repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_MOVES)

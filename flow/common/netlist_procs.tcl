@@ -124,3 +124,55 @@ proc branch_snake { flops } {
   utl::info FLW 924 "[llength $ordered] scan flops in [dict size $branches] clock branches"
   return $ordered
 }
+
+# Port buffers
+# A port counts as buffered when its net holds one buffer and nothing else,
+# or, for an output, a tie cell. Unread inputs and clock ports are left alone.
+proc port_is_buffered { bterm } {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net getSigType] eq "CLOCK" } {
+    return 1
+  }
+  set iterms [$net getITerms]
+  if { [llength $iterms] == 0 } {
+    return 1
+  }
+  if { [llength $iterms] != 1 } {
+    return 0
+  }
+  set inst [[lindex $iterms 0] getInst]
+  return [expr { [is_buffer $inst] || ([$bterm getIoType] eq "OUTPUT" && [is_tie $inst]) }]
+}
+
+# Puts a buffer between a port and the logic on its net, at the port's
+# place, for the detailed placer to legalise
+proc buffer_port { block bterm master_name } {
+  set master [[ord::get_db] findMaster $master_name]
+  if { $master == "NULL" } {
+    utl::error FLW 912 "no cell $master_name for port buffers"
+  }
+  set name [$bterm getName]
+  set net [$bterm getNet]
+  set buffer [odb::dbInst_create $block $master "port_buffer_[string map {[ _ ] _} $name]"]
+  set other [odb::dbNet_create $block "port_net_[string map {[ _ ] _} $name]"]
+  if { [$bterm getIoType] eq "OUTPUT" } {
+    $bterm disconnect
+    $bterm connect $other
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $other
+  } else {
+    foreach iterm [$net getITerms] {
+      $iterm disconnect
+      $iterm connect $other
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $other
+  }
+  set core [$block getCoreArea]
+  set box [$bterm getBBox]
+  set x [expr { min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth]) }]
+  set y [expr { min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight]) }]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}

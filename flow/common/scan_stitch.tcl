@@ -74,6 +74,14 @@ for { set chain 0 } { $chain < $chains } { incr chain } {
     remove_if_unloaded $block $old_net
   }
   utl::info FLW 923 "scan chain $chain: [llength $members] flops"
+
+  # The placer buffered the ports before the chains existed, so the scan
+  # ports get their buffers here
+  foreach bterm [list $scan_in $scan_out] {
+    if { ![port_is_buffered $bterm] } {
+      buffer_port $block $bterm BUFx2_ASAP7_75t_L
+    }
+  }
 }
 
 # Buffers that timing-driven placement added join the supply nets
