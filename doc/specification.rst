@@ -757,7 +757,9 @@ own rules. Its runs are:
      - saturated merge: no update lost and ``ev_ready`` falls
    * - ``test=enable``
      - enable with notifies every two cycles into the same slice, stale
-       recovery, a window move, own entries on a second enable
+       recovery, a window move, own entries on a second enable, and four
+       enables written back to back, each of which must wait for the
+       older epoch to be retired
    * - ``test=notify``
      - notifies that race with their order's add
 

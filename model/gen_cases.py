@@ -385,6 +385,18 @@ def id_with_hash(target):
     return order_id
 
 
+def last_set_ids(count, start, lowest=224):
+    """Order ids whose candidate sets are all at or above lowest, so that a
+    scrub pass reaches them last."""
+    ids = []
+    order_id = start
+    while len(ids) < count:
+        if min(vm.hash_index(way, order_id) for way in range(vm.WAYS)) >= lowest:
+            ids.append(order_id)
+        order_id += 1
+    return ids
+
+
 def all_enabled():
     return vm.MASK32 ^ (1 << 7) ^ (1 << 15) ^ (1 << 23) ^ (1 << 31)
 
@@ -1584,6 +1596,24 @@ def case_enable():
         for tick in ticks:
             case.add(instrument, case.order_id(), base + tick, 6)
         case.wait_idle()
+
+    # Four enables written back to back. Each write must wait for the older
+    # epoch to be retired, or the fourth brings the epoch back while the
+    # scrubber has yet to reach these orders, which sit in the last sets.
+    instrument = 27
+    late = last_set_ids(4, 0x6700000000)
+    for n, order_id in enumerate(late):
+        case.add(instrument, order_id, 30 + n, 10)
+    case.wait_idle()
+    for _ in range(4):
+        case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable & ~(1 << instrument), quiet=True)
+        case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable | 1 << instrument, quiet=True)
+    for n, order_id in enumerate(late):
+        case.add(instrument, order_id, 30 + n, 10)
+    case.poll(vm.REG_INSTR_BUSY, 0, vm.MASK32)
+    for order_id in late:
+        case.cancel(instrument, order_id)
+    case.wait_idle()
 
     # The scrubber may or may not count what it corrects
     for s in range(vm.SLICES):

@@ -261,3 +261,25 @@ def test_ids_one_index_bit_apart():
         order_id = base ^ gen_cases.id_with_hash(1 << bit)
         flipped = [vm.hash_index(way, order_id) ^ vm.hash_index(way, base) for way in range(vm.WAYS)]
         assert flipped == [1 << bit % 8 if way == bit // 8 else 0 for way in range(vm.WAYS)]
+
+
+# Enable
+
+def test_four_enables_free_orders_in_the_last_sets():
+    block = enabled_block()
+    late = gen_cases.last_set_ids(4, 0x6700000000)
+    for n, order_id in enumerate(late):
+        assert min(vm.hash_index(way, order_id) for way in range(vm.WAYS)) >= 224
+        add(block, 27, order_id, 30 + n, 10)
+    epoch = block.slices[3].epoch[3]
+    for _ in range(4):
+        block.apb_write(vm.REG_INSTR_ENABLE, vm.MASK32 & ~(1 << 27))
+        block.apb_write(vm.REG_INSTR_ENABLE, vm.MASK32)
+    assert block.slices[3].epoch[3] == epoch
+
+    for n, order_id in enumerate(late):
+        updates = add(block, 27, order_id, 30 + n, 10)
+        expected = {"total": 10, "count": 1, "price": 30 + n, "stale": 0}
+        assert [level_fields(update) for update in updates] == [expected]
+    assert block.stale == 0
+    assert block.slices[3].counters["not_found"] == 0
