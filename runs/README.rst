@@ -188,9 +188,10 @@ is a macro there). Flat timing across both levels, the clock tree of the
 slice, routing, DRC, LVS and IR drop have not been run to completion on any
 database yet.
 
-Verification figures of commit 0aeeabf, from ``signoff run --only
-bench,coverage,mutants`` at each level (the slice is tested where it stands,
-through the top's bench):
+Verification figures of commit 742c9c1, from ``signoff run --only
+lock,design,bench,coverage,mutants`` at each level (the slice is tested
+where it stands, through the top's bench). Commit 0aeeabf gave the same
+figures, apart from the slice's control mutants:
 
 .. list-table::
    :header-rows: 1
@@ -215,14 +216,54 @@ through the top's bench):
      - 30 of 30
    * - mutants caught, control logic
      - 18 of 20
-     - 18 of 20
+     - 19 of 20 (0aeeabf: 18 of 20)
 
-Surviving mutants without a test: top 13 (``slice_input_buffer.sv:42``, a
-push into a full buffer, which the two event credits never allow: at most
-two events are ever sent and not yet taken), top 106 (a level-word check
-that only matters for three or more flipped bits, where error injection
-flips at most two), top 109 (the scrubber may issue one or two extra slots
-in idle cycles after its last one), slice 95 (an enable issued while the old
-epoch is still being retired, which shows only after the 2-bit epoch wraps
-within one scrub pass) and slice 107 (a counter increment that only differs
-under a one-cycle slice reset landing on a counted event).
+Surviving mutants. The slice's control mutant 95 (``slice_registers.sv:86``,
+the retire-pending term of ``enable_request`` stuck at 1, so that an enable
+issues while the older epoch of its instrument is still being retired) is
+now caught by ``test=enable``. A new section of that run puts four orders
+in sets 224 and up, which a scrub pass reaches last, writes four disable and
+enable pairs back to back and adds the same ids again. With the mutant the
+fourth enable brings the epoch back before the scrubber reaches those sets,
+and the bench stops at command 681, the first of the adds, on a stale
+update of an empty level where a fresh one was expected. With the orders in
+sets below 24 instead, the mutant passes, so it is the scrubber's progress
+that the section depends on. The enable run is about 3 us of simulated time
+longer. The bench check's note on run time read 43 s at the top and 47 s at
+the slice, against 41 s at the top before, on a machine shared with other
+jobs.
+
+We found no test within the specification for the four that are left:
+
+- top 13 (``slice_input_buffer.sv:42``, ``count == 2'd1`` stuck at 1 in the
+  write of ``entry[1]`` of the event buffer). It differs from the design
+  only when the buffer holds two events and a third arrives that is not
+  taken. The spine's event queue sends only against one of two credits
+  (``SLICE_BUFFER = 2`` in ``spine_input_queue.sv``), and a credit returns
+  only after the slice has taken an event, so at most two events are ever
+  sent and not yet taken. In every other state the extra write goes to
+  ``entry[1]`` while it is unused, and the entry is written again before it
+  is read. The mutant is equivalent, but the proof from a zero start does
+  not reach through the credit loop.
+- top 106 (``slice_secded_decode.sv:39``, ``known`` stuck at 1 in
+  ``single = overall && known`` of a level-word check). ``known`` only
+  matters when the overall parity fails and the syndrome is above the last
+  data position and not a power of two, which takes an odd number of three
+  or more flipped bits. Every level write encodes its data afresh
+  (``write_code`` in ``slice_level_path.sv``), and ``ECC_INJECT`` inverts
+  ``bit_a`` and at most ``bit_b`` as well (Vauxite-OB interface, APB
+  registers), so a stored level word never has more than two bits in error.
+- top 109 (``slice_pipeline.sv:1444``, ``scrub_rewind`` inverted in the logic
+  of ``scrub_issued_all``). The scrubber then issues one or two extra scrubs
+  of sets 0 and 1 between issuing set 255 and its commit. A scrub clears
+  only words of an epoch that is no longer current, which already count as
+  free, and it takes an idle slot that no event, notify or enable wanted.
+  What changes is when the relocator gets its idle slots, which the
+  specification leaves open (Vauxite-OB specification, Table capacity) and
+  the reference model does not represent.
+- slice 107 (``slice_registers.sv:112``, the reset of the counter
+  increments lost). The increments are loaded from signals that the first
+  reset edge clears, so a slice reset of two cycles or more leaves them at
+  zero. Only a ``rst_n`` pulse seen by a single clock edge, landing on a
+  counted event, would show it, and the integration notes (Clocks and
+  resets) require ``rst_n`` to stay low for at least four cycles.
