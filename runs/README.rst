@@ -188,7 +188,7 @@ is a macro there). Flat timing across both levels, the clock tree of the
 slice, routing, DRC, LVS and IR drop have not been run to completion on any
 database yet.
 
-Verification figures of commit 742c9c1, from ``signoff run --only
+Verification figures of commit 52a915e, from ``signoff run --only
 lock,design,bench,coverage,mutants`` at each level (the slice is tested
 where it stands, through the top's bench). Commit 0aeeabf gave the same
 figures, apart from the slice's control mutants:
