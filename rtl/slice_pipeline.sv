@@ -210,6 +210,7 @@ module slice_pipeline
   logic [3:0]        s4_double;
   logic [3:0]        s4_retire;
   logic              s4_displace;
+  logic              s4_relocate_held;
   logic              s4_own;
   logic              s4_hit_way;
   logic              s4_o_used;
@@ -369,8 +370,8 @@ module slice_pipeline
 
   // Relocator: the next occupied stash entry from a rotating start. The
   // candidate is registered, so it can be one edge old when it issues. The
-  // relocator checks its entry again in S4 and commits only if the entry still
-  // holds the order, so a stale candidate costs one idle slot.
+  // relocator checks its entry again in S3 and commits in S4 only if the entry
+  // still holds the order, so a stale candidate costs one idle slot.
   logic [3:0]  relocate_start;
   logic [15:0] relocate_rotated;
   logic [3:0]  relocate_offset;
@@ -996,6 +997,24 @@ module slice_pipeline
   assign n_bank = s2_op.inst;
   assign n_tick = s2_new_tick;
 
+  // Relocator entry check
+  // The entry is compared in S3 and the result registered, so that the S4
+  // commit of a relocation, which loads the stash entry, waits on no stash
+  // read. An event's stash write in S5 lands at the end of this cycle, so its
+  // word is checked instead. The check reads no generation bits, so the held
+  // word stands in for s5_word and the level path's generation stays off it.
+  logic [3:0]        check_entry;
+  logic              check_from_z;
+  logic              check_occupied;
+  logic [WORD_W-1:0] check_word;
+  logic              relocate_held;
+
+  assign check_entry = s3_op.slot[3:0];
+  assign check_from_z = s5_stash_write && (s5_stash_entry == check_entry);
+  assign check_occupied = check_from_z ? (s5_held[ORD_VALID] && (word_epoch(s5_held) == epoch[word_inst(s5_held)])) : stash_occupied[check_entry];
+  assign check_word = check_from_z ? s5_held : stash_word[check_entry];
+  assign relocate_held = check_occupied && (word_id(check_word) == s3_op.id) && (word_inst(check_word) == s3_op.inst);
+
   // S3 to S4
   logic [3:0] target_way;
   logic       target_stash;
@@ -1076,6 +1095,7 @@ module slice_pipeline
       s4_double <= (s3_op.kind == KIND_SCRUB) ? 4'd0 : way_double;
       s4_retire <= (s3_op.kind == KIND_SCRUB) ? (s3_retire & ~way_from_z) : 4'd0;
       s4_displace <= displace;
+      s4_relocate_held <= relocate_held;
       s4_own <= s3_own;
 
       // O slot operands
@@ -1111,11 +1131,16 @@ module slice_pipeline
 
   // The relocator commits only if its stash entry still holds the order it read
   logic [WORD_W-1:0] relocate_word;
+  logic              relocate_commit;
 
   assign relocate_word = stash_word[s4_op.slot[3:0]];
-  assign relocate_ok = stash_occupied[s4_op.slot[3:0]] && (word_id(relocate_word) == s4_op.id) && (word_inst(relocate_word) == s4_op.inst) && !way_error;
+  assign relocate_ok = s4_relocate_held && !way_error;
   assign early_commit = s4_valid && (replayable ? !(way_error || own_s4_conflict) : ((s4_op.kind != KIND_RELOCATE) || relocate_ok));
   assign commit = early_commit && !(replayable && level_error);
+
+  // A relocation is never replayable, so its commit is formed apart from the
+  // own-array conflict and drives the stash enables alone
+  assign relocate_commit = s4_valid && (s4_op.kind == KIND_RELOCATE) && relocate_ok;
 
   // Own array S4
   // The O level check is the last input of the own-array commit, and the own
@@ -1330,7 +1355,7 @@ module slice_pipeline
       stash_valid <= 16'd0;
     end else begin
       for (int e = 0; e < STASH_ENTRIES; e++) begin
-        if (early_commit && (s4_op.kind == KIND_RELOCATE) && (s4_op.slot[3:0] == 4'(e))) begin
+        if (relocate_commit && (s4_op.slot[3:0] == 4'(e))) begin
           stash_valid[e] <= s4_displace;
         end else if (s5_stash_write && (s5_stash_entry == 4'(e))) begin
           stash_valid[e] <= s5_word[ORD_VALID];
@@ -1348,7 +1373,7 @@ module slice_pipeline
 
   always_comb begin
     for (int e = 0; e < STASH_ENTRIES; e++) begin
-      stash_load[e] = (early_commit && (s4_op.kind == KIND_RELOCATE) && (s4_op.slot[3:0] == 4'(e)))
+      stash_load[e] = (relocate_commit && (s4_op.slot[3:0] == 4'(e)))
                    || (s5_stash_write && (s5_stash_entry == 4'(e)));
     end
   end
@@ -1623,6 +1648,28 @@ module slice_pipeline
     end else begin
       occupancy <= table_sum + {6'd0, stash_count};
       stash_count <= stash_sum;
+    end
+  end
+
+  // Pipeline checks
+  // The relocator's entry check in S3 and the stash write select need
+  // neighbouring stages never to hold operations together, which follows from
+  // the issue every two cycles. The stash enables take relocate_commit, which
+  // needs a relocation never to be replayable. The checks start after the
+  // first reset, since registers power up at random.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst) begin
+      checks_on <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && checks_on) begin
+      assert (!(s3_valid && s4_valid));
+      assert (!(s4_valid && s5_valid));
+      assert (!(s4_valid && s4_own && (s4_op.kind == KIND_RELOCATE)));
     end
   end
 
