@@ -171,13 +171,23 @@ reach that figure.
      - 
      - 
      - 
+   * - r14
+     - slice, 79bba10 (trial)
+     - global route
+     - -244.6 ps before repair (1,765 endpoints), -108.5 ps after
+     - -95.1 ns before repair
+     - +8.0 ps
+     - 0
+     - 
+     - 
+     - 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
 ``r06_slice_clock_tree.rst``, ``r07_slice_tree_again.rst`` (r07a and the
 tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
-the floorplan trials r12 and r13).
+the floorplan trials r12 and r13), ``r14_slice_trial.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
