@@ -21,21 +21,26 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Not signed off.** The last complete runs are r10 (RTL of f993fc2, the
-current RTL; see `runs/r10_slice_eco.rst` and `runs/r10_top_route.rst`).
-r11 (`runs/r11_slice.rst`, flow of 013e46e) rebuilds the slice with two
-fixes that r10 called for: synthesis maps register arrays by element, and
-the ECO stage routes globally before its repair so that it can buffer. r11
-has no final layout yet: its first attempt reached the ECO's detailed route
-before its machine was replaced, and its rerun matched it figure for figure
-as far as both went. On r11's post-tree netlist the rtl check passes (a
-`--only rtl` probe). None of the figures was made by one `make signoff`:
-r10's top was built with the slice's views passed by hand.
+**Not signed off.** The last complete runs are r10 (RTL of f993fc2; see
+`runs/r10_slice_eco.rst` and `runs/r10_top_route.rst`). r11
+(`runs/r11_slice.rst`, flow of 013e46e, RTL of f993fc2) rebuilds the slice
+with synthesis that maps register arrays by element and an ECO stage that
+routes globally before its repair. It has been run three times from a clean
+build folder, each time on a new machine, and repeated every figure of the
+first run as far as each went; none of the three has reached the end of its
+ECO stage, so r11 has a routed layout but no final one. On r11's post-tree
+netlist the rtl check passes (a `--only rtl` probe). None of the figures was
+made by one `make signoff`: r10's top was built with the slice's views
+passed by hand. The current RTL (79bba10) moves the stash relocation check
+into S3, which halves the slice's failing endpoints; its trial r14
+(`runs/r14_slice_trial.rst`) reached global route with a worse worst slack
+than r11, in another cone, so no layout of the current RTL exists yet.
 
 Open at the slice (r11's routed layout, before its ECO, in a `signoff run
 --only slack,electrical,clocks`): setup -78.1 ps at SS (2,210 endpoints),
 hold -15.5 ps at FF (26 endpoints), 12 slew misses up to 332 ps, one port
-(`scan_out[1]`) without a buffer, and clock slew 67.5 ps at TT on one pin;
+(`scan_out[1]`) without a buffer (every scan port sat on a chain flop
+after stitching; the flow now buffers them, fca9f56), and clock slew 67.5 ps at TT on one pin;
 port skew passes (r10: -226 ps, -36.3 ps, 95 slew misses, port skew 101
 ps). r11's ECO repair estimated -39.4 ps setup and +8.0 ps hold before its
 reroute, which has not finished. Global routing crowds at the mouth
