@@ -201,7 +201,9 @@ database yet.
 Verification figures of commit 52a915e, from ``signoff run --only
 lock,design,bench,coverage,mutants`` at each level (the slice is tested
 where it stands, through the top's bench). Commit 0aeeabf gave the same
-figures, apart from the slice's control mutants:
+figures, apart from the slice's control mutants, and so did 79bba10, the
+relocation check in S3, whose draw includes a mutant of the new S4 flop
+(caught by ``test=capacity``):
 
 .. list-table::
    :header-rows: 1
