@@ -11,6 +11,30 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
 set block [ord::get_db_block]
+
+# Cells before the ECO, by name, with master and place
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Port buffers
+# Scan stitching after the placer's port buffering left scan ports on the
+# chain's flops, which sign-off's electrical check rejects (r11's scan_out[1]).
+# They go in ahead of any parasitics, which a netlist edit would leave
+# inconsistent (EST-0104).
+source $::env(FLOW_ROOT)/flow/common/netlist_procs.tcl
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net isSpecial] || [port_is_buffered $bterm] } {
+    continue
+  }
+  buffer_port $block $bterm BUFx2_ASAP7_75t_L
+  incr port_buffers
+}
+utl::info FLW 989 "$port_buffers ports buffered"
+
 # Wire parasitics for the nets that the repair changes, as the level's flow
 # sets them
 if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
@@ -50,27 +74,6 @@ utl::info FLW 981 "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
-
-# Cells before the ECO, by name, with master and place
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
-
-# Port buffers
-# Scan stitching after the placer's port buffering left scan ports on the
-# chain's flops, which sign-off's electrical check rejects (r11's scan_out[1]).
-source $::env(FLOW_ROOT)/flow/common/netlist_procs.tcl
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net == "NULL" || [$net isSpecial] || [port_is_buffered $bterm] } {
-    continue
-  }
-  buffer_port $block $bterm BUFx2_ASAP7_75t_L
-  incr port_buffers
-}
-utl::info FLW 989 "$port_buffers ports buffered"
 
 # Repair: electrical first, then setup, then hold
 repair_design_helper

@@ -57,7 +57,7 @@ hold, and the clock tree misses its skew and insertion targets (292.1 ps
 and 863.8 ps at SS); the slice alone spans 522 to 696 ps of insertion, so
 these targets need a different tree, not repair. Each open item has its
 figure in `signoff/pending`, and the RTL is not frozen. `make ci` passed
-7 of 7 steps in a clean clone of 013e46e with an empty HOME.
+7 of 7 steps in a clean clone of 79bba10 with an empty HOME (3,192 s).
 
 ## Targets and results
 
