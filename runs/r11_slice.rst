@@ -86,6 +86,19 @@ touched. The script took the wires off that pin's net
 its second pass (30,689 and 5,814 violations, 35 GB) when the machine was
 replaced.
 
+A third run, on a third machine, again from a clean build folder and with
+the same flow up to its ECO stage, repeated the figures once more: -1.82 ps
+after placement, 1,186 hold buffers and -34.09/+7.60 ps after the tree,
+966,550 um of global routes, -183.0 ps before and -31.4 ps after the
+global-route repair, and the same 13 passes of detailed routing (28,957,
+4,385, 3,537, 153, 92, 74, 74, 23, 19, 19, 18, 18, 0). The detailed route
+took 3 h 12 min at 8 threads and 33.3 GB, beside the trial r14 and a CI run.
+This run's ECO stage (flow of a117e20) first buffers every port that meets
+logic: on this layout that was two scan ports. Its first attempt put the
+buffers in after the extraction had been read, and ``repair_design``
+stopped at once with EST-0104 (inconsistent parasitics state); the buffers
+now go in first, and the stage was started again.
+
 The comparison with the RTL
 ---------------------------
 
