@@ -11,29 +11,13 @@ source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
 set block [ord::get_db_block]
+source $::env(FLOW_ROOT)/flow/common/netlist_procs.tcl
 
 # Cells before the ECO, by name, with master and place
 set before {}
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
-
-# Port buffers
-# Scan stitching after the placer's port buffering left scan ports on the
-# chain's flops, which sign-off's electrical check rejects (r11's scan_out[1]).
-# They go in ahead of any parasitics, which a netlist edit would leave
-# inconsistent (EST-0104).
-source $::env(FLOW_ROOT)/flow/common/netlist_procs.tcl
-set port_buffers 0
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if { $net == "NULL" || [$net isSpecial] || [port_is_buffered $bterm] } {
-    continue
-  }
-  buffer_port $block $bterm BUFx2_ASAP7_75t_L
-  incr port_buffers
-}
-utl::info FLW 989 "$port_buffers ports buffered"
 
 # Wire parasitics for the nets that the repair changes, as the level's flow
 # sets them
@@ -84,6 +68,23 @@ if { [catch { repair_timing_helper -hold -max_buffer_percent $::env(ECO_HOLD_BUF
 utl::info FLW 985 "after repair, before routing (changed nets estimated):"
 report_worst_slack -max
 report_worst_slack -min
+
+# Port buffers
+# Scan stitching after the placer's port buffering left scan ports on the
+# chain's flops, which sign-off's electrical check rejects (r11's scan_out[1]).
+# They go in after the repair and its reports, since an edit of the netlist
+# by odb leaves the parasitics inconsistent (EST-0104), and ahead of the
+# legalisation and routing of the changed cells.
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net == "NULL" || [$net isSpecial] || [port_is_buffered $bterm] } {
+    continue
+  }
+  buffer_port $block $bterm BUFx2_ASAP7_75t_L
+  incr port_buffers
+}
+utl::info FLW 989 "$port_buffers ports buffered"
 
 # Only new and resized cells are legalised: every other cell is locked.
 # The global routes of the nets whose cells move are updated after it.
