@@ -93,11 +93,24 @@ after placement, 1,186 hold buffers and -34.09/+7.60 ps after the tree,
 global-route repair, and the same 13 passes of detailed routing (28,957,
 4,385, 3,537, 153, 92, 74, 74, 23, 19, 19, 18, 18, 0). The detailed route
 took 3 h 12 min at 8 threads and 33.3 GB, beside the trial r14 and a CI run.
-This run's ECO stage (flow of a117e20) first buffers every port that meets
-logic: on this layout that was two scan ports. Its first attempt put the
-buffers in after the extraction had been read, and ``repair_design``
-stopped at once with EST-0104 (inconsistent parasitics state); the buffers
-now go in first, and the stage was started again.
+This run's ECO stage also buffers every port that meets logic: on this
+layout that was two scan ports (``scan_out[1]`` and ``scan_out[6]``). Put
+in after the extraction had been read (a117e20), the buffers stopped
+``repair_design`` at once with EST-0104 (inconsistent parasitics state);
+put in before the global route (also a117e20), they stopped it with
+RSZ-0074 (no tree from the global routes of an unrelated net). They now go
+in after the repair and before the legalisation (ccc78a9), and the stage
+was started a third time, after the rest of this record was written.
+
+Its log shows something that the ECO stage's design had not allowed for:
+the global route that is meant to give the repair a route for every net
+routes none on the routed layout ("Routed nets: 0", "Total wirelength: 0
+um"), since every net already has its detailed wires; with the two port
+buffers it routed their two nets and nothing else. So the repair of r11
+(and of its two earlier runs) buffered on the extraction and the flow's
+estimates, not on global routes, and the reason given for 742990a does not
+hold. Why it could still buffer (26 buffers in 16 nets) was not looked
+into.
 
 The comparison with the RTL
 ---------------------------
