@@ -25,7 +25,8 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 `runs/r10_slice_eco.rst` and `runs/r10_top_route.rst`). r11
 (`runs/r11_slice.rst`, flow of 013e46e, RTL of f993fc2) rebuilds the slice
 with synthesis that maps register arrays by element and an ECO stage that
-routes globally before its repair. It has been run three times from a clean
+was meant to route globally before its repair (its global route turns out
+to route no net of a routed layout, see the record). It has been run three times from a clean
 build folder, each time on a new machine, and repeated every figure of the
 first run as far as each went; none of the three has reached the end of its
 ECO stage, so r11 has a routed layout but no final one. On r11's post-tree
