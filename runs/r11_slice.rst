@@ -100,7 +100,12 @@ in after the extraction had been read (a117e20), the buffers stopped
 put in before the global route (also a117e20), they stopped it with
 RSZ-0074 (no tree from the global routes of an unrelated net). They now go
 in after the repair and before the legalisation (ccc78a9), and the stage
-was started a third time, after the rest of this record was written.
+was started a third time. Its repair reached -39.39 ps setup and +8.03 ps
+hold before routing, with 130 hold buffers, as in the first run; with the
+two port buffers, 858 cells were new or resized and 2,041 nets were to be
+routed again (first run: 856 and 2,037). Its detailed route was still in
+its first pass after 36 minutes when this record was last written, so this
+run has no final layout either.
 
 Its log shows something that the ECO stage's design had not allowed for:
 the global route that is meant to give the repair a route for every net
