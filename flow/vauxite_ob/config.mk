@@ -96,13 +96,13 @@ export SKIP_REPORT_METRICS = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CLOCK_SPINE_DELAY_STAGES = 0
 # Arrival of the slice's port registers from its clock pin at SS: the spine's
-# registers talk only to these. On r10's global-route database (clock wires
-# estimated at M5) their median is 374 ps at the inputs and 379 ps at the
-# outputs (all registers 380 ps). On r08, routed and with sign-off's
-# parasitics, it was 340 ps, and all registers 367 ps; r09 balanced the spine
-# to 365 ps and missed hold by 30.7 ps from slice outputs into the spine.
+# registers talk only to these. On r11's routed slice, with the flow's
+# extraction, their median is 300 ps at the inputs and 309 ps at the outputs
+# (all registers 322 ps). r10's figure of 375 ps came from its global-route
+# database with clock wires estimated on M5, and r09 missed hold by 30.7 ps
+# from slice outputs into the spine when the two disagreed.
 # clock_balance.tcl delays the spine to this figure.
-export SLICE_CLOCK_INSERTION_PS = 375
+export SLICE_CLOCK_INSERTION_PS = 305
 # Clock gates are cloned as in the slice (pre_cts.tcl, sourced by
 # clock_tree.tcl). The event-queue entries' gates sat up to 60 um from their
 # 130 registers, and the trees below them left 130 ps of clock slew at TT on
