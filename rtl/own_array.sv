@@ -381,12 +381,18 @@ module own_array
   end
 
   // The removed and order quantities come from pipeline flops and are
-  // registered here, so their route across the slice is a whole cycle
+  // registered here, so their route across the slice is a whole cycle.
+  // The decrement and zero test of the removed quantity are formed ahead of
+  // these flops, where the route leaves most of the cycle free.
   logic [31:0] s5_removed;
+  logic [31:0] s5_removed_less_one;
+  logic        s5_removed_zero;
   logic [31:0] s5_order_qty;
 
   always_ff @(posedge clk) begin
     s5_removed <= s4_removed;
+    s5_removed_less_one <= s4_removed - 32'd1;
+    s5_removed_zero <= s4_removed == 32'd0;
     s5_order_qty <= s4_order_qty;
   end
 
@@ -419,12 +425,8 @@ module own_array
   // S5 shared values
   logic [32:0] register_difference;
   logic [31:0] load_value;
-  logic [31:0] removed_less_one;
-  logic        removed_zero;
 
   assign register_difference = {1'b0, register_total} - {1'b0, register_quantity};
-  assign removed_less_one = s5_removed - 32'd1;
-  assign removed_zero = s5_removed == 32'd0;
 
   always_comb begin
     if (s5_load_total) begin
@@ -453,7 +455,7 @@ module own_array
       logic [32:0] difference;
       difference = {1'b0, entry_ahead[i][37:6]} - {1'b0, s5_removed};
       reduced_ahead[i] = difference[32] ? 38'd0 : {difference[31:0], entry_ahead[i][5:0]};
-      unchanged[i] = s5_verify[i] && (s5_reduce[i] ? removed_zero : verify_equal);
+      unchanged[i] = s5_verify[i] && (s5_reduce[i] ? s5_removed_zero : verify_equal);
     end
   end
 
@@ -636,7 +638,7 @@ module own_array
     read_rounded = 34'd0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (s5_reduce[i]) begin
-        entry_rounded[i] = {2'b00, entry_ahead[i][37:6]} - {2'b00, (entry_ahead[i][5] ? removed_less_one : s5_removed)};
+        entry_rounded[i] = {2'b00, entry_ahead[i][37:6]} - {2'b00, (entry_ahead[i][5] ? s5_removed_less_one : s5_removed)};
       end else begin
         entry_rounded[i] = {2'b00, entry_ahead[i][37:6]} - {34{entry_ahead[i][5]}};
       end
