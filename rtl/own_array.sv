@@ -164,11 +164,23 @@ module own_array
   assign select_match = (kind_release ? handle_hit : '0) | (kind_enable ? inst_hit : '0);
 
   // Touched entries per kind
+  // A cancel's touches are summarised in groups of four entries and the groups are
+  // joined in S4, so that the late generation compare meets a short OR on each side.
+  localparam int GROUPS = (ENTRIES + 3) / 4;
+
   logic [ENTRIES-1:0] cancel_touches;
   logic [ENTRIES-1:0] execute_touches;
+  logic [GROUPS-1:0]  cancel_groups;
 
   assign cancel_touches = order_live | (s3_old_level ? (level_known | level_unknown) : '0);
   assign execute_touches = order_live | (s3_old_level ? level_any : '0);
+
+  always_comb begin
+    cancel_groups = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      cancel_groups[i / 4] = cancel_groups[i / 4] || cancel_touches[i];
+    end
+  end
 
   // S3 to S4 registers
   logic [ENTRIES-1:0] own_hit;
@@ -185,17 +197,18 @@ module own_array
   logic               s4_busy;
   logic               s4_backlog;
   logic               s4_unknown_any;
-  logic               s4_unknown_seen;
   logic               s4_waiting_seen;
   logic               s4_live_seen;
-  logic               s4_cancel_seen;
+  logic [GROUPS-1:0]  s4_cancel_group_seen;
   logic               s4_execute_seen;
   logic               s4_select_seen;
   logic               s4_touched;
 
   // The kind is the latest S3 input, so the touch and join summaries are
   // registered for every kind and the registered kind picks one in S4. The
-  // conflict and join outputs are then a few gates after flops.
+  // conflict and join outputs are then a few gates after flops. The order
+  // generation is nearly as late, so the unknown hits are summarised in S4 from
+  // their own flops.
 
   // An operation that changes entries waits until every older update has reached the
   // output register, so that updates keep the order of their operations. Operations
@@ -209,10 +222,9 @@ module own_array
       s4_kind <= OWN_K_NONE;
       s4_busy <= 1'b0;
       s4_backlog <= 1'b0;
-      s4_unknown_seen <= 1'b0;
       s4_waiting_seen <= 1'b0;
       s4_live_seen <= 1'b0;
-      s4_cancel_seen <= 1'b0;
+      s4_cancel_group_seen <= '0;
       s4_execute_seen <= 1'b0;
       s4_select_seen <= 1'b0;
     end else begin
@@ -223,10 +235,9 @@ module own_array
       s4_kind <= s3_valid ? s3_kind : OWN_K_NONE;
       s4_busy <= s3_valid && busy;
       s4_backlog <= backlog;
-      s4_unknown_seen <= s3_old_level && (|level_unknown);
       s4_waiting_seen <= |order_waiting;
       s4_live_seen <= |order_live;
-      s4_cancel_seen <= |cancel_touches;
+      s4_cancel_group_seen <= cancel_groups;
       s4_execute_seen <= |execute_touches;
       s4_select_seen <= |select_match;
     end
@@ -241,8 +252,8 @@ module own_array
   assign s4_kind_rejoin = s4_kind == OWN_K_MODIFY_REJOIN;
   assign s4_kind_cancels = (s4_kind == OWN_K_REMOVE) || s4_kind_rejoin;
   assign s4_kind_execute = s4_kind == OWN_K_EXECUTE;
-  assign s4_unknown_any = s4_kind_cancels && s4_unknown_seen;
-  assign s4_touched = (s4_kind_add && s4_waiting_seen) || (s4_kind_cancels && s4_cancel_seen) || (s4_kind_execute && s4_execute_seen) || s4_select_seen;
+  assign s4_unknown_any = |unknown_hit;
+  assign s4_touched = (s4_kind_add && s4_waiting_seen) || (s4_kind_cancels && (|s4_cancel_group_seen)) || (s4_kind_execute && s4_execute_seen) || s4_select_seen;
   assign s4_own_join = (s4_kind_add && s4_waiting_seen) || (s4_kind_rejoin && s4_live_seen);
   assign s4_conflict = s4_busy || (s4_backlog && s4_touched);
 
