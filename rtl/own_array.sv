@@ -364,6 +364,7 @@ module own_array
   logic               s5_load_total;
   logic               s5_load_register;
   logic [ENTRIES-1:0] s5_register_target;
+  logic               s5_commit;
   logic               register_ahead;
 
   // A register notify of an order at a level loads ahead = total - own quantity in S6
@@ -379,7 +380,7 @@ module own_array
       s5_load_total <= 1'b0;
       s5_load_register <= 1'b0;
       s5_register_target <= '0;
-      own_full_inc <= 8'd0;
+      s5_commit <= 1'b0;
     end else begin
       s5_reduce <= s4_commit ? known_hit : '0;
       s5_load <= s4_commit ? ((register_ahead ? '0 : allocate) | join_level | zero_ahead | clear) : '0;
@@ -387,9 +388,19 @@ module own_array
       s5_load_total <= s4_commit && is_join;
       s5_load_register <= s4_commit && register_ahead;
       s5_register_target <= (s4_commit && register_ahead) ? allocate : '0;
-      own_full_inc <= (s4_commit && is_register && table_full) ? (8'd1 << s4_inst) : 8'd0;
+      s5_commit <= s4_commit;
     end
   end
+
+  // Full-table count
+  // The commit is applied after its flop, since the level check decides it late in S4
+  logic [7:0] s5_full_insts;
+
+  always_ff @(posedge clk) begin
+    s5_full_insts <= (is_register && table_full) ? (8'd1 << s4_inst) : 8'd0;
+  end
+
+  assign own_full_inc = s5_commit ? s5_full_insts : 8'd0;
 
   // The removed and order quantities come from pipeline flops and are
   // registered here, so their route across the slice is a whole cycle.
