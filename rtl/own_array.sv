@@ -164,11 +164,23 @@ module own_array
   assign select_match = (kind_release ? handle_hit : '0) | (kind_enable ? inst_hit : '0);
 
   // Touched entries per kind
+  // A cancel's touches are summarised in groups of four entries and the groups are
+  // joined in S4, so that the late generation compare meets a short OR on each side.
+  localparam int GROUPS = (ENTRIES + 3) / 4;
+
   logic [ENTRIES-1:0] cancel_touches;
   logic [ENTRIES-1:0] execute_touches;
+  logic [GROUPS-1:0]  cancel_groups;
 
   assign cancel_touches = order_live | (s3_old_level ? (level_known | level_unknown) : '0);
   assign execute_touches = order_live | (s3_old_level ? level_any : '0);
+
+  always_comb begin
+    cancel_groups = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      cancel_groups[i / 4] = cancel_groups[i / 4] || cancel_touches[i];
+    end
+  end
 
   // S3 to S4 registers
   logic [ENTRIES-1:0] own_hit;
@@ -185,17 +197,18 @@ module own_array
   logic               s4_busy;
   logic               s4_backlog;
   logic               s4_unknown_any;
-  logic               s4_unknown_seen;
   logic               s4_waiting_seen;
   logic               s4_live_seen;
-  logic               s4_cancel_seen;
+  logic [GROUPS-1:0]  s4_cancel_group_seen;
   logic               s4_execute_seen;
   logic               s4_select_seen;
   logic               s4_touched;
 
   // The kind is the latest S3 input, so the touch and join summaries are
   // registered for every kind and the registered kind picks one in S4. The
-  // conflict and join outputs are then a few gates after flops.
+  // conflict and join outputs are then a few gates after flops. The order
+  // generation is nearly as late, so the unknown hits are summarised in S4 from
+  // their own flops.
 
   // An operation that changes entries waits until every older update has reached the
   // output register, so that updates keep the order of their operations. Operations
@@ -209,10 +222,9 @@ module own_array
       s4_kind <= OWN_K_NONE;
       s4_busy <= 1'b0;
       s4_backlog <= 1'b0;
-      s4_unknown_seen <= 1'b0;
       s4_waiting_seen <= 1'b0;
       s4_live_seen <= 1'b0;
-      s4_cancel_seen <= 1'b0;
+      s4_cancel_group_seen <= '0;
       s4_execute_seen <= 1'b0;
       s4_select_seen <= 1'b0;
     end else begin
@@ -223,10 +235,9 @@ module own_array
       s4_kind <= s3_valid ? s3_kind : OWN_K_NONE;
       s4_busy <= s3_valid && busy;
       s4_backlog <= backlog;
-      s4_unknown_seen <= s3_old_level && (|level_unknown);
       s4_waiting_seen <= |order_waiting;
       s4_live_seen <= |order_live;
-      s4_cancel_seen <= |cancel_touches;
+      s4_cancel_group_seen <= cancel_groups;
       s4_execute_seen <= |execute_touches;
       s4_select_seen <= |select_match;
     end
@@ -241,8 +252,8 @@ module own_array
   assign s4_kind_rejoin = s4_kind == OWN_K_MODIFY_REJOIN;
   assign s4_kind_cancels = (s4_kind == OWN_K_REMOVE) || s4_kind_rejoin;
   assign s4_kind_execute = s4_kind == OWN_K_EXECUTE;
-  assign s4_unknown_any = s4_kind_cancels && s4_unknown_seen;
-  assign s4_touched = (s4_kind_add && s4_waiting_seen) || (s4_kind_cancels && s4_cancel_seen) || (s4_kind_execute && s4_execute_seen) || s4_select_seen;
+  assign s4_unknown_any = |unknown_hit;
+  assign s4_touched = (s4_kind_add && s4_waiting_seen) || (s4_kind_cancels && (|s4_cancel_group_seen)) || (s4_kind_execute && s4_execute_seen) || s4_select_seen;
   assign s4_own_join = (s4_kind_add && s4_waiting_seen) || (s4_kind_rejoin && s4_live_seen);
   assign s4_conflict = s4_busy || (s4_backlog && s4_touched);
 
@@ -353,6 +364,7 @@ module own_array
   logic               s5_load_total;
   logic               s5_load_register;
   logic [ENTRIES-1:0] s5_register_target;
+  logic               s5_commit;
   logic               register_ahead;
 
   // A register notify of an order at a level loads ahead = total - own quantity in S6
@@ -368,7 +380,7 @@ module own_array
       s5_load_total <= 1'b0;
       s5_load_register <= 1'b0;
       s5_register_target <= '0;
-      own_full_inc <= 8'd0;
+      s5_commit <= 1'b0;
     end else begin
       s5_reduce <= s4_commit ? known_hit : '0;
       s5_load <= s4_commit ? ((register_ahead ? '0 : allocate) | join_level | zero_ahead | clear) : '0;
@@ -376,17 +388,33 @@ module own_array
       s5_load_total <= s4_commit && is_join;
       s5_load_register <= s4_commit && register_ahead;
       s5_register_target <= (s4_commit && register_ahead) ? allocate : '0;
-      own_full_inc <= (s4_commit && is_register && table_full) ? (8'd1 << s4_inst) : 8'd0;
+      s5_commit <= s4_commit;
     end
   end
 
+  // Full-table count
+  // The commit is applied after its flop, since the level check decides it late in S4
+  logic [7:0] s5_full_insts;
+
+  always_ff @(posedge clk) begin
+    s5_full_insts <= (is_register && table_full) ? (8'd1 << s4_inst) : 8'd0;
+  end
+
+  assign own_full_inc = s5_commit ? s5_full_insts : 8'd0;
+
   // The removed and order quantities come from pipeline flops and are
-  // registered here, so their route across the slice is a whole cycle
+  // registered here, so their route across the slice is a whole cycle.
+  // The decrement and zero test of the removed quantity are formed ahead of
+  // these flops, where the route leaves most of the cycle free.
   logic [31:0] s5_removed;
+  logic [31:0] s5_removed_less_one;
+  logic        s5_removed_zero;
   logic [31:0] s5_order_qty;
 
   always_ff @(posedge clk) begin
     s5_removed <= s4_removed;
+    s5_removed_less_one <= s4_removed - 32'd1;
+    s5_removed_zero <= s4_removed == 32'd0;
     s5_order_qty <= s4_order_qty;
   end
 
@@ -419,12 +447,8 @@ module own_array
   // S5 shared values
   logic [32:0] register_difference;
   logic [31:0] load_value;
-  logic [31:0] removed_less_one;
-  logic        removed_zero;
 
   assign register_difference = {1'b0, register_total} - {1'b0, register_quantity};
-  assign removed_less_one = s5_removed - 32'd1;
-  assign removed_zero = s5_removed == 32'd0;
 
   always_comb begin
     if (s5_load_total) begin
@@ -453,7 +477,7 @@ module own_array
       logic [32:0] difference;
       difference = {1'b0, entry_ahead[i][37:6]} - {1'b0, s5_removed};
       reduced_ahead[i] = difference[32] ? 38'd0 : {difference[31:0], entry_ahead[i][5:0]};
-      unchanged[i] = s5_verify[i] && (s5_reduce[i] ? removed_zero : verify_equal);
+      unchanged[i] = s5_verify[i] && (s5_reduce[i] ? s5_removed_zero : verify_equal);
     end
   end
 
@@ -636,7 +660,7 @@ module own_array
     read_rounded = 34'd0;
     for (int i = 0; i < ENTRIES; i++) begin
       if (s5_reduce[i]) begin
-        entry_rounded[i] = {2'b00, entry_ahead[i][37:6]} - {2'b00, (entry_ahead[i][5] ? removed_less_one : s5_removed)};
+        entry_rounded[i] = {2'b00, entry_ahead[i][37:6]} - {2'b00, (entry_ahead[i][5] ? s5_removed_less_one : s5_removed)};
       end else begin
         entry_rounded[i] = {2'b00, entry_ahead[i][37:6]} - {34{entry_ahead[i][5]}};
       end
