@@ -203,7 +203,9 @@ lock,design,bench,coverage,mutants`` at each level (the slice is tested
 where it stands, through the top's bench). Commit 0aeeabf gave the same
 figures, apart from the slice's control mutants, and so did 79bba10, the
 relocation check in S3, whose draw includes a mutant of the new S4 flop
-(caught by ``test=capacity``):
+(caught by ``test=capacity``). On 8333ac1, the own array's shorter paths,
+the slice's figures are the same and the top's branches read 98.75%; the
+top's draw no longer holds mutant 13 and holds 31 instead, which survives:
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +247,8 @@ longer. The bench check's note on run time read 43 s at the top and 47 s at
 the slice, against 41 s at the top before, on a machine shared with other
 jobs.
 
-We found no test within the specification for the four that are left:
+We found no test within the specification for the five below. Mutant 13
+is in the draws up to 79bba10, and 31 in the draw of 8333ac1:
 
 - top 13 (``slice_input_buffer.sv:42``, ``count == 2'd1`` stuck at 1 in the
   write of ``entry[1]`` of the event buffer). It differs from the design
@@ -257,6 +260,14 @@ We found no test within the specification for the four that are left:
   ``entry[1]`` while it is unused, and the entry is written again before it
   is read. The mutant is equivalent, but the proof from a zero start does
   not reach through the credit loop.
+- top 31 (``own_array.sv:181``, a group of the cancel summary stuck at 1,
+  in ``u_slice2``). A cancel that touches no own entry then counts as
+  touching one, so while older own-order updates are still queued it
+  conflicts and is replayed. The replay repeats the same operation, so the
+  outputs and their order stay the same and only the cycle of the level
+  update moves. We have not worked out whether a run within the
+  specification's latency bound could observe that delay, and the reasoning
+  was not proved.
 - top 106 (``slice_secded_decode.sv:39``, ``known`` stuck at 1 in
   ``single = overall && known`` of a level-word check). ``known`` only
   matters when the overall parity fails and the syndrome is above the last

@@ -68,7 +68,7 @@ figure in `signoff/pending`, and the RTL is not frozen. `make ci` passed
 | cycles per event, one saturated slice | 2.0 | 2.00 | same run |
 | bench runs | all pass | 11 of 11 on RTL; every run on the slice's and the top's routed netlists passes (gatesim, 22 of 22 each) | same run; full `signoff run` of r10 at both levels, RTL of f993fc2 |
 | coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.7% | `signoff run --only lock,design,bench,coverage,mutants`, commit 79bba10 (and 52a915e, the same figures on the RTL before it) |
-| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run; survivors in runs/README.rst |
+| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run, and 8333ac1 (the same counts, another top draw); survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
 | slice setup and hold, extracted, SS and FF | no negative slack | setup -78.1 ps at SS, hold -15.5 ps at FF (r10: -226 ps, -36.3 ps) | r11, `signoff run --only slack,electrical,clocks` of the routed layout before its ECO, flow of 013e46e |
 | top setup and hold, extracted, slices as views | no negative slack | after the ECO stage: setup +15.5 ps at SS, hold +4.9 ps at FF; before it: hold -2.5 ps at FF on 2 endpoints | r10, `signoff run --only` of the ECO's layout; full `signoff run` of the layout before it |
