@@ -234,7 +234,50 @@ shortened; the other checks were not run on r11):
        slack, clocks, electrical``
      - 
 
-The unbuffered ``scan_out[1]`` is new in r11 and not yet looked into; the
-ECO's slew repair does not insert port buffers, so it may stay after the
-ECO. The ECO's detailed route was still running when this record was
-written.
+The unbuffered ``scan_out[1]`` comes from the stitch, which ran after the
+placer had buffered the ports; the stitch and the ECO stage now buffer the
+scan ports (fca9f56, ccc78a9).
+
+The full run of the same layout (``signoff run signoff/book_slice.toml -D
+slice_variant=base``, from a checkout of 14f29df, whose RTL is the
+layout's) took 76 minutes at 4 cores. It repeated the three open checks
+above with the same figures and passed the other 24:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 538 s
+   PASS  ir           2 of 2 items passed, 3252 s
+   PASS  gatesim      22 of 22 items passed, 3564 s
+   PASS  drc          3 of 3 items passed, 4327 s
+   PASS  mutants      2 of 2 items passed, 4545 s
+   SIGNOFF OPEN book_slice (not signed off): 24 passed; open: slack, clocks,
+   electrical, record; not applicable: frozen, antenna, rebuilt, levels,
+   goals, faults
+
+Static IR drop was 0.83% on VDD and 0.66% on VSS (r10: 0.81%), against the
+specification's 1.0%. The DRC deck ran on 76 of the die's 378 windows.
+
+The ECO stage, a fourth time
+----------------------------
+
+The ECO stage was run once more on this layout, unchanged since ccc78a9.
+Its repair repeated the third attempt's figures exactly (-78.05/-15.46 ps
+before, -39.39/+8.03 ps after, 130 hold buffers, 858 cells, 2,041 nets).
+Its detailed route reached 7,491 violations after the first pass and 1,576
+after the second, and then stopped in the third, 1 h 24 min in, at the same
+pin as the first run's attempt:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin pipeline/s2_op\[35\]$_DFFE_PP_/D does not have access point
+   [WARNING FLW-0988] no access point at pipeline/s2_op\[35\]$_DFFE_PP_/D: pipeline/_04846_ is routed again
+
+As in the first run, the second ``detailed_route`` of the session worked
+as if on an unrouted layout: its first pass ended at 30,656 violations,
+about as many as the first routing of the whole layout (28,957). So the
+stage's retry costs a full detailed route, about three hours here, and
+the stage was stopped so that the top could be routed (below and r15).
+Since the stage repeats exactly, the next attempt can name the net ahead
+of routing. The retry has to start a new session from the repaired
+database with the pins that failed, rather than route again in the same
+session.
