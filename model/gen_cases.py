@@ -397,6 +397,34 @@ def last_set_ids(count, start, lowest=224):
     return ids
 
 
+def stacked_ids(indices):
+    """Four order ids that fill the ways in order when they are added in
+    order. Id w has the given index in ways 0 to w and another one above."""
+    ids = []
+    for w in range(vm.WAYS):
+        target = 0
+        for way, index in enumerate(indices):
+            target |= (index if way <= w else index ^ 0x80) << 8 * way
+        ids.append(id_with_hash(target))
+    return ids
+
+
+def slot_free(case, slice_index, slot):
+    slice_ = case.block.slices[slice_index]
+    way, index = slot
+    return not case.block._live(slice_, vm.ORDER_CODE.decode(slice_.ways[way][index])[1])
+
+
+def resting_way(case, instrument, order_id):
+    """The way that holds a resting order in the model, or None."""
+    ways = case.block.slices[instrument >> 3].ways
+    for way, index in vm.candidate_slots(order_id):
+        order = vm.unpack_order(vm.ORDER_CODE.decode(ways[way][index])[1])
+        if order["valid"] and order["local"] == instrument & 7 and order["id"] == order_id:
+            return way
+    return None
+
+
 def all_enabled():
     return vm.MASK32 ^ (1 << 7) ^ (1 << 15) ^ (1 << 23) ^ (1 << 31)
 
@@ -762,6 +790,60 @@ def case_own():
     case.execute(instrument, ahead[1], 40)
     case.modify(instrument, ahead[1], 35, 100)
     case.cancel(instrument, ahead[1])
+
+    # Modifies ahead of an own order that lower the quantity by bit 8 alone,
+    # so the new quantity equals the old one in every other bit. Each group
+    # of four orders fills the ways in order. The first group is read from
+    # the SRAMs, the second forwarded from the order write two events ahead
+    # and the third from the one just ahead.
+    for s in range(vm.SLICES):
+        instrument = 8 * s + 3
+        filler = 8 * s + 2
+        mine = case.order_id()
+        groups = []
+        taken = set()
+        start = 0
+        while len(groups) < 3:
+            start += 1
+            slots = [(way, (start + 67 * way) & 0xFF) for way in range(vm.WAYS)]
+            if taken.isdisjoint(slots) and all(slot_free(case, s, slot) for slot in slots):
+                groups.append(stacked_ids([index for _, index in slots]))
+                taken.update(slots)
+        case.wait_idle()
+        for group in groups:
+            for order_id in group:
+                case.add(instrument, order_id, 40, 0x12D)
+        case.register(instrument, mine, case.handle())
+        case.wait_idle()
+        case.add(instrument, mine, 40, 20)
+        for group in groups:
+            for way, order_id in enumerate(group):
+                if resting_way(case, instrument, order_id) != way:
+                    raise AssertionError("order %#x is not in way %d" % (order_id, way))
+
+        case.wait_idle()
+        for order_id in groups[0]:
+            case.modify(instrument, order_id, 40, 0x2D)
+
+        fillers = []
+        for order_id in groups[1]:
+            fillers.append(case.order_id())
+            case.wait_idle()
+            case.partial(instrument, order_id, 1)
+            case.add(filler, fillers[-1], 5, 10)
+            case.modify(instrument, order_id, 40, 0x2C)
+
+        for order_id in groups[2]:
+            case.wait_idle()
+            case.partial(instrument, order_id, 1)
+            case.modify(instrument, order_id, 40, 0x2C)
+
+        case.wait_idle()
+        for order_id in groups[0] + groups[1] + groups[2] + [mine]:
+            case.cancel(instrument, order_id)
+        for order_id in fillers:
+            case.cancel(filler, order_id)
+    case.wait_idle()
 
     # Generation saturation: 63 rejoins leave later orders of unknown position
     instrument = 18
