@@ -143,14 +143,14 @@ reach that figure.
      - 
    * - r11
      - slice, f993fc2
-     - ECO repair (detailed route of the ECO not finished)
+     - routed and signed off in full (24 checks pass); ECO stopped in its detailed route
      - -78.1 ps routed, -39.4 ps after ECO repair (flow's figures)
-     - 
-     - +8.0 ps (flow's figure)
+     - -57.78 ns
+     - -15.5 ps routed, +8.0 ps after ECO repair (flow's figure)
      - 0
-     - 
-     - 
-     - 
+     - pass (76 of 378 windows)
+     - 12,336
+     - 85,696 synthesised
    * - r12
      - slice, f993fc2 (trial)
      - global route
@@ -181,22 +181,41 @@ reach that figure.
      - 
      - 
      - 
+   * - r15
+     - top, 26e37ab, on r11's slice
+     - routed and signed off (run not ended at this record); ECO stage routing
+     - setup passes (sign-off, before the ECO stage)
+     - 
+     - -1.96 ps
+     - 0
+     - not ended
+     - 
+     - 
+   * - r16
+     - slice, 8333ac1 and two pipeline commits (trial)
+     - global route
+     - -294.4 ps before repair (2,092 endpoints), -46.3 ps after
+     - -100.7 ns before repair
+     - -20.4 ps
+     - 0
+     - 
+     - 
+     - 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
 ``r06_slice_clock_tree.rst``, ``r07_slice_tree_again.rst`` (r07a and the
 tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
-the floorplan trials r12 and r13), ``r14_slice_trial.rst``.
+the floorplan trials r12 and r13), ``r14_slice_trial.rst``,
+``r15_top_route.rst``, ``r16_slice_trial.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
-``r10_top_routed.png``, ``r11_slice_routed.png``.
+``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``.
 
 The top's figures in r05 leave out the paths inside the slices (the slice
-is a macro there). Flat timing across both levels, the clock tree of the
-slice, routing, DRC, LVS and IR drop have not been run to completion on any
-database yet.
+is a macro there).
 
 Verification figures of commit 52a915e, from ``signoff run --only
 lock,design,bench,coverage,mutants`` at each level (the slice is tested

@@ -21,44 +21,49 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Not signed off.** The last complete runs are r10 (RTL of f993fc2; see
-`runs/r10_slice_eco.rst` and `runs/r10_top_route.rst`). r11
-(`runs/r11_slice.rst`, flow of 013e46e, RTL of f993fc2) rebuilds the slice
-with synthesis that maps register arrays by element and an ECO stage that
-was meant to route globally before its repair (its global route turns out
-to route no net of a routed layout, see the record). It has been run three times from a clean
-build folder, each time on a new machine, and repeated every figure of the
-first run as far as each went; none of the three has reached the end of its
-ECO stage, so r11 has a routed layout but no final one. On r11's post-tree
-netlist the rtl check passes (a `--only rtl` probe). None of the figures was
-made by one `make signoff`: r10's top was built with the slice's views
-passed by hand. The current RTL (79bba10) moves the stash relocation check
-into S3, which halves the slice's failing endpoints; its trial r14
-(`runs/r14_slice_trial.rst`) reached global route with a worse worst slack
-than r11, in another cone, so no layout of the current RTL exists yet.
+**Not signed off.** The latest runs at both levels are r11 for the slice
+(`runs/r11_slice.rst`, RTL of f993fc2, flow of 013e46e) and r15 for the top
+(`runs/r15_top_route.rst`, flow of 26e37ab), which was built on the views of
+r11's routed slice. The slice's full `signoff run` of that routed layout
+passes 24 checks, DRC, LVS, IR drop and gatesim among them, and leaves
+slack, clocks and electrical open. Its ECO stage, which should repair
+these, stops in its detailed route at DRT-1231 on a pin that it did not
+touch; the stage's retry then costs a full detailed route (three hours), so
+no ECO layout of r11 exists. The top was routed, and its full `signoff
+run` is listed below. None of these figures was made by one `make
+signoff`: the top was built with the slice's views of the base variant
+passed by hand, and its finish ran with the flow's own targets after a
+commit had restarted its stamps. The current RTL (8333ac1) moves the stash
+relocation check into S3 and shortens the own array's paths. No layout of
+it exists. Its trial r16 (`runs/r16_slice_trial.rst`), with a further
+pipeline change that is not on main, reached -46.3 ps after the
+global-route repair, against -108.5 ps for r14 and -31.4 ps for r11.
 
-Open at the slice (r11's routed layout, before its ECO, in a `signoff run
---only slack,electrical,clocks`): setup -78.1 ps at SS (2,210 endpoints),
-hold -15.5 ps at FF (26 endpoints), 12 slew misses up to 332 ps, one port
-(`scan_out[1]`) without a buffer (every scan port sat on a chain flop
-after stitching; the flow now buffers them, fca9f56), and clock slew 67.5 ps at TT on one pin;
-port skew passes (r10: -226 ps, -36.3 ps, 95 slew misses, port skew 101
-ps). r11's ECO repair estimated -39.4 ps setup and +8.0 ps hold before its
-reroute, which has not finished. Global routing crowds at the mouth
-of the channel between the level banks and at the compare channel
-(`scripts/guide_detour.py`, r11); floorplan trials are recorded in r11. At
-the top (r10), the full run of the routed layout passed clocks and IR drop
-(0.59% VDD, 0.50% VSS) and missed hold by 2.5 ps at FF on 2 endpoints, with
-9 slew misses up to 347 ps; the top's ECO layout passes slack (setup +15.5
-ps at SS, hold +4.9 ps at FF), electrical, clocks and, in a run of its own,
-DRC (333 of 1,665 windows); LVS, IR drop and gatesim were not run on it.
-The top's level check cannot pass while the slice's run does not. Across
-both levels, flat timing is -226 ps setup (inside the slices) and -37.3 ps
-hold, and the clock tree misses its skew and insertion targets (292.1 ps
-and 863.8 ps at SS); the slice alone spans 522 to 696 ps of insertion, so
-these targets need a different tree, not repair. Each open item has its
-figure in `signoff/pending`, and the RTL is not frozen. `make ci` passed
-7 of 7 steps in a clean clone of 79bba10 with an empty HOME (3,192 s).
+Open at the slice (r11's routed layout, full run): setup -78.1 ps at SS
+(2,210 endpoints), hold -15.5 ps at FF (26 endpoints), 12 slew misses up to
+332 ps, one port (`scan_out[1]`) without a buffer (the flow now buffers
+every scan port, fca9f56, but no layout with it has been signed off), and
+clock slew 67.5 ps at TT on one pin. Port skew passes, and IR drop is 0.83%
+on VDD and 0.66% on VSS against 1.0%. At the top (r15, routed, before its
+ECO stage) the full run passes setup, clocks, gatesim and the checks ahead
+of them, misses hold by 1.96 ps at FF on 21 endpoints of the level merge
+and the slew limit on 2 pins (362.7 ps), and reads a static IR drop of
+2.97% on VSS and 2.83% on VDD against 2.0%, worst at the slice instances,
+where each slice now counts with its own run's 100.7 mW (r10 read 0.59%;
+the cause was not analysed). Its DRC, LVS and mutant checks had not ended
+when this was written. The top's ECO stage repaired hold to +5.0 ps before
+routing; its layout has not been signed off. The top's level check cannot
+pass while the slice's run does not. Across both levels (r15 on r11), flat
+timing is -77.0 ps setup at SS (inside the slices), and hold -15.5 ps at FF
+inside the slices, -11.0 ps at FF on slice outputs into the spine (which
+the top's own run, on the slices' views, does not see) and -9.0 ps at SS in
+shift (from the top's `scan_in[1]` port into the spine). The clock tree misses
+its skew and insertion targets, at 247.5 ps and 739.1 ps at SS (r10: 292.1
+ps and 863.8 ps); the slices' registers span 448.6 to 596.0 ps and the
+spine's 498.7 to 696.1 ps, so these targets need a different tree, not
+repair. Each open item has its figure in `signoff/pending`, and the RTL is
+not frozen. `make ci` passed 7 of 7 steps in a clean clone of af8bee6
+(RTL of 8333ac1) with an empty HOME (CI_TIME).
 
 ## Targets and results
 
@@ -66,19 +71,19 @@ figure in `signoff/pending`, and the RTL is not frozen. `make ci` passed
 |---|---|---|---|
 | event-to-update latency, each slice | at most 16 cycles | 15, 15, 15, 15 (worst: first pro-rata update) | `signoff run --only bench`, commit 79bba10 (f993fc2 gave the same) |
 | cycles per event, one saturated slice | 2.0 | 2.00 | same run |
-| bench runs | all pass | 11 of 11 on RTL; every run on the slice's and the top's routed netlists passes (gatesim, 22 of 22 each) | same run; full `signoff run` of r10 at both levels, RTL of f993fc2 |
+| bench runs | all pass | 11 of 11 on RTL (a20f4df adds a section to `test=own`; its bench passes at both levels); every run on the slice's and the top's routed netlists passes (gatesim, 22 of 22 each) | same run, and `--only lock,design,bench` on a20f4df; full `signoff run` of r11's slice and r15's top, RTL of f993fc2 |
 | coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.7% | `signoff run --only lock,design,bench,coverage,mutants`, commit 79bba10 (and 52a915e, the same figures on the RTL before it) |
 | mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run, and 8333ac1 (the same counts, another top draw); survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
-| slice setup and hold, extracted, SS and FF | no negative slack | setup -78.1 ps at SS, hold -15.5 ps at FF (r10: -226 ps, -36.3 ps) | r11, `signoff run --only slack,electrical,clocks` of the routed layout before its ECO, flow of 013e46e |
-| top setup and hold, extracted, slices as views | no negative slack | after the ECO stage: setup +15.5 ps at SS, hold +4.9 ps at FF; before it: hold -2.5 ps at FF on 2 endpoints | r10, `signoff run --only` of the ECO's layout; full `signoff run` of the layout before it |
-| flat timing across both levels, extracted | no negative slack | setup -226.1 ps (SS, inside the slices), hold -37.3 ps (SS, shift) and -36.3 ps (FF) | r10, `scripts/flat_checks.sh final` |
-| clock skew across both levels | at most 100 ps | 292.1 ps at SS (r09: 241.7 ps) | r10, `scripts/clock_tree.tcl` |
-| insertion delay across both levels | at most 595 ps | 863.8 ps at SS (r09: 757.7 ps), at the spine's APB bridge registers | same run |
+| slice setup and hold, extracted, SS and FF | no negative slack | setup -78.1 ps at SS, hold -15.5 ps at FF (r10: -226 ps, -36.3 ps) | r11, full `signoff run` of the routed layout before its ECO, flow of 013e46e |
+| top setup and hold, extracted, slices as views | no negative slack | setup passes at SS, hold -1.96 ps at FF on 21 endpoints (r10: hold -2.5 ps before its ECO, +4.9 ps after it) | r15, full `signoff run` of the routed top before its ECO stage, on r11's slice views |
+| flat timing across both levels, extracted | no negative slack | setup -77.0 ps (SS, inside the slices); hold -15.5 ps (FF, inside the slices), -11.0 ps (FF, slice outputs into the spine), -9.0 ps (SS, shift) and -1.1 ps (SS, func), both from the top's `scan_in[1]` port (r10: -226.1, -37.3 and -36.3 ps) | r15 on r11, `scripts/flat_checks.sh final` |
+| clock skew across both levels | at most 100 ps | 247.5 ps at SS (r10: 292.1 ps) | r15 on r11, `scripts/clock_tree.tcl` |
+| insertion delay across both levels | at most 595 ps | 739.1 ps at SS (r10: 863.8 ps), at the spine's APB bridge registers | same run |
 | SLVT share | at most 28% | 7.7% of both levels' cells | r10, `scripts/flat_checks.sh final` (`scripts/vt_share.py`) |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.81%; top 0.59% VDD and 0.50% VSS with the bump sources | r10, full `signoff run` at each level |
-| DRC, LVS, antennas | clean | slice: DRC and LVS pass (ASAP7 has no antenna rules); top: LVS passes on the routed layout, DRC passes on the ECO's layout (333 of 1,665 windows) | r10 |
-| routing | no violation | both levels routed with no violation | r10 |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.83% VDD and 0.66% VSS; top 2.83% VDD and 2.97% VSS with the bump sources, each slice at 100.7 mW (r10: 0.59% and 0.50%) | r11 and r15, full `signoff run` at each level |
+| DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: LVS passes on the routed layout, DRC passes on the ECO's layout (333 of 1,665 windows) | slice r11; top r10 (r15's had not ended) |
+| routing | no violation | both levels routed with no violation | r11 and r15 (the `routing` check of each full run) |
 | scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 5,915 flops (routed netlists) | r10, `scripts/flat_checks.sh final` (`scripts/scan_shift.sh`) |
 | slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries; 83,883 synthesised and 96,112 placed (with taps and fill) in r10 | r03, r10 |
 | spine cells | about 16,000 (estimate) | 34,218; 37,869 routed | synthesis of RTL a4bd258, r09 |
