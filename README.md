@@ -11,7 +11,7 @@ spine (dispatch, queues, merge, APB registers), and the hardened partition
 table in four 256x128 SRAMs with a 16-entry stash, eight 128x64 level banks
 and 16 own-order entries.
 
-![Top level routed (r10): the four slices in blue, the spine's flops in green, the keep-out the empty square a third of the way up](runs/r10_top_routed.png)
+![Top level routed (r15, flow of 26e37ab, on the views of r11's slice): the four slices in blue, the spine's flops in green, the keep-out the empty square a third of the way up](runs/r15_top_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -134,9 +134,10 @@ does. Every stage keeps a content hash of its inputs under `build/` and
 reruns only when they change; the thread count is part of that hash, so a
 stage run with another `NUM_CORES` runs again. The sign-off configurations
 name the final layout's variant (`slice_variant`, `top_variant`, both `eco`
-by default); r10's runs were made with `-D slice_variant=base` and `-D
-top_variant=base`, since no ECO layout exists yet, and the top's with
-`-D slice_views` set to the routed slice's folder. r10's slice was built
-with `make slice`; its top was built with `make top-grt` and `make
-top-route` on the slice's global-route views passed on the command line,
-so that it could be routed while the slice was.
+by default); the runs of r10, r11 and r15 were made with `-D
+slice_variant=base` and `-D top_variant=base`, and the top's with `-D
+slice_views` set to the routed slice's folder, since no slice ECO layout
+exists yet. r15's top was built with `make slice-abstract`, `make top-grt`
+and `make top-route`, each with `SLICE_ABSTRACT_VARIANT=base`, and its
+finish and ECO stage with the flow's own targets (`runs/r15_top_route.rst`
+says why).
