@@ -97,8 +97,9 @@ ones.
 The top's ECO stage (``flow/common/eco.tcl``, run with the flow's targets on
 the same views) took hold from -1.96 ps to +5.0 ps before routing, with 122
 hold buffers and 13 slew buffers, 137 cells new or resized and 270 nets to
-route again. Its detailed route had reached its second pass (583
-violations after the first) when this record was written.
+route again. Its detailed route went to no violation in four passes (583,
+24, 25, 0), and the stage ended at 06:52, an hour after it started, beside
+the sign-off run. Its layout has not been signed off.
 
 Across both levels
 ------------------

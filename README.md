@@ -52,7 +52,8 @@ and the slew limit on 2 pins (362.7 ps), and reads a static IR drop of
 where each slice now counts with its own run's 100.7 mW (r10 read 0.59%;
 the cause was not analysed). Its DRC, LVS and mutant checks had not ended
 when this was written. The top's ECO stage repaired hold to +5.0 ps before
-routing; its layout has not been signed off. The top's level check cannot
+routing and routed its 270 changed nets to no violation; its layout has not
+been signed off. The top's level check cannot
 pass while the slice's run does not. Across both levels (r15 on r11), flat
 timing is -77.0 ps setup at SS (inside the slices), and hold -15.5 ps at FF
 inside the slices, -11.0 ps at FF on slice outputs into the spine (which
@@ -63,7 +64,7 @@ ps and 863.8 ps); the slices' registers span 448.6 to 596.0 ps and the
 spine's 498.7 to 696.1 ps, so these targets need a different tree, not
 repair. Each open item has its figure in `signoff/pending`, and the RTL is
 not frozen. `make ci` passed 7 of 7 steps in a clean clone of af8bee6
-(RTL of 8333ac1) with an empty HOME (CI_TIME).
+(RTL of 8333ac1) with an empty HOME (3,536 s, on a loaded machine).
 
 ## Targets and results
 
