@@ -183,7 +183,7 @@ reach that figure.
      - 
    * - r15
      - top, 26e37ab, on r11's slice
-     - routed and signed off (run not ended at this record); ECO stage routing
+     - routed and signed off (run not ended at this record); ECO stage routed
      - setup passes (sign-off, before the ECO stage)
      - 
      - -1.96 ps
