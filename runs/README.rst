@@ -184,9 +184,9 @@ reach that figure.
    * - r15
      - top, 26e37ab, on r11's slice
      - routed and signed off (run not ended at this record); ECO stage routed
-     - setup passes (sign-off, before the ECO stage)
+     - +17.1 ps after the ECO stage (sign-off; setup passed before it too)
      - 
-     - -1.96 ps
+     - +4.2 ps after the ECO stage, -1.96 ps before
      - 0
      - not ended
      - 

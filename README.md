@@ -52,8 +52,9 @@ and the slew limit on 2 pins (362.7 ps), and reads a static IR drop of
 where each slice now counts with its own run's 100.7 mW (r10 read 0.59%;
 the cause was not analysed). Its DRC, LVS and mutant checks had not ended
 when this was written. The top's ECO stage repaired hold to +5.0 ps before
-routing and routed its 270 changed nets to no violation; its layout has not
-been signed off. The top's level check cannot
+routing and routed its 270 changed nets to no violation. On that layout a
+`signoff run --only slack,electrical,clocks` passes all three (setup +17.1
+ps at SS, hold +4.2 ps at FF); its full run was not made. The top's level check cannot
 pass while the slice's run does not. Across both levels (r15 on r11), flat
 timing is -77.0 ps setup at SS (inside the slices), and hold -15.5 ps at FF
 inside the slices, -11.0 ps at FF on slice outputs into the spine (which
@@ -77,7 +78,7 @@ not frozen. `make ci` passed 7 of 7 steps in a clean clone of af8bee6
 | mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run, and 8333ac1 (the same counts, another top draw); survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
 | slice setup and hold, extracted, SS and FF | no negative slack | setup -78.1 ps at SS, hold -15.5 ps at FF (r10: -226 ps, -36.3 ps) | r11, full `signoff run` of the routed layout before its ECO, flow of 013e46e |
-| top setup and hold, extracted, slices as views | no negative slack | setup passes at SS, hold -1.96 ps at FF on 21 endpoints (r10: hold -2.5 ps before its ECO, +4.9 ps after it) | r15, full `signoff run` of the routed top before its ECO stage, on r11's slice views |
+| top setup and hold, extracted, slices as views | no negative slack | after the ECO stage: setup +17.1 ps at SS, hold +4.2 ps at FF; before it: hold -1.96 ps at FF on 21 endpoints (r10: +15.5 ps and +4.9 ps after its ECO) | r15 on r11's slice views, `signoff run --only slack,electrical,clocks` of the ECO's layout; full `signoff run` of the layout before it |
 | flat timing across both levels, extracted | no negative slack | setup -77.0 ps (SS, inside the slices); hold -15.5 ps (FF, inside the slices), -11.0 ps (FF, slice outputs into the spine), -9.0 ps (SS, shift) and -1.1 ps (SS, func), both from the top's `scan_in[1]` port (r10: -226.1, -37.3 and -36.3 ps) | r15 on r11, `scripts/flat_checks.sh final` |
 | clock skew across both levels | at most 100 ps | 247.5 ps at SS (r10: 292.1 ps) | r15 on r11, `scripts/clock_tree.tcl` |
 | insertion delay across both levels | at most 595 ps | 739.1 ps at SS (r10: 863.8 ps), at the spine's APB bridge registers | same run |
