@@ -82,7 +82,7 @@ not frozen. `make ci` passed 7 of 7 steps in a clean clone of af8bee6
 | flat timing across both levels, extracted | no negative slack | setup -77.0 ps (SS, inside the slices); hold -15.5 ps (FF, inside the slices), -11.0 ps (FF, slice outputs into the spine), -9.0 ps (SS, shift) and -1.1 ps (SS, func), both from the top's `scan_in[1]` port (r10: -226.1, -37.3 and -36.3 ps) | r15 on r11, `scripts/flat_checks.sh final` |
 | clock skew across both levels | at most 100 ps | 247.5 ps at SS (r10: 292.1 ps) | r15 on r11, `scripts/clock_tree.tcl` |
 | insertion delay across both levels | at most 595 ps | 739.1 ps at SS (r10: 863.8 ps), at the spine's APB bridge registers | same run |
-| SLVT share | at most 28% | 7.7% of both levels' cells | r10, `scripts/flat_checks.sh final` (`scripts/vt_share.py`) |
+| SLVT share | at most 28% | 6.1% of both levels' cells (r10: 7.7%) | r15 on r11, `scripts/flat_checks.sh final` (`scripts/vt_share.py`) |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.83% VDD and 0.66% VSS; top 2.83% VDD and 2.97% VSS with the bump sources, each slice at 100.7 mW (r10: 0.59% and 0.50%) | r11 and r15, full `signoff run` at each level |
 | DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: LVS passes on the routed layout, DRC passes on the ECO's layout (333 of 1,665 windows) | slice r11; top r10 (r15's had not ended) |
 | routing | no violation | both levels routed with no violation | r11 and r15 (the `routing` check of each full run) |
