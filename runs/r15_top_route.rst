@@ -157,5 +157,6 @@ The spine's registers span 498.7 to 696.1 ps at SS, and each slice's 121.7
 ps (448.6 to 570.3 ps in u_slice0). The new balance brought the spine down
 by about 85 ps, which took 124 ps off the insertion delay, but the spread
 inside each slice is larger than the skew target by itself, so the target
-needs a different tree in the slice. SLVT share and the scan shift had not
-run when this record was written.
+needs a different tree in the slice. SLVT cells are 6.1% of both levels'
+cells (``scripts/vt_share.py``; r10: 7.7%). The scan shift had not ended
+when this record was written.
