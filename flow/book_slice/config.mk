@@ -144,3 +144,9 @@ export CTS_HOLD_BUFFER_PERCENT = 12
 # estimate after the tree.
 export PRE_GLOBAL_ROUTE_TCL = $(SLICE_FLOW)/global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 0
+
+# ECO stage (flow/common/eco.tcl)
+# Pins at which the ECO's detailed route stopped with DRT-1231 (no access
+# point) in earlier runs, on nets that the ECO did not touch: their nets are
+# routed again with the touched ones. r11 stopped at this pin twice.
+export ECO_REROUTE_PINS = pipeline/s2_op[35]$$_DFFE_PP_/D

@@ -121,6 +121,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Pins named by ECO_REROUTE_PINS (the level's config) lose their nets'
+# wires as well. The router stopped at them with DRT-1231 (a pin without
+# access point) in an earlier run of this stage, on nets that the ECO did
+# not touch, next to cells that it did.
+proc find_iterm { block full_name } {
+  set slash [string last / $full_name]
+  set inst_name [string range $full_name 0 [expr { $slash - 1 }]]
+  set pin_name [string range $full_name [expr { $slash + 1 }] end]
+  set plain [string map {\\ ""} $inst_name]
+  foreach name [list $inst_name $plain [string map {[ \\[ ] \\]} $plain]] {
+    set inst [$block findInst $name]
+    if { $inst != "NULL" } {
+      return [$inst findITerm $pin_name]
+    }
+  }
+  return "NULL"
+}
+foreach pin_name [env_var_or_empty ECO_REROUTE_PINS] {
+  set iterm [find_iterm $block $pin_name]
+  if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+    utl::error FLW 987 "ECO_REROUTE_PINS names $pin_name, which is no connected pin"
+  }
+  set net [$iterm getNet]
+  utl::info FLW 988 "$pin_name: [$net getName] is routed again"
+  dict set touched [$net getName] $net
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
@@ -136,51 +162,24 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # The router can stop at a pin without an access point (DRT-1231) on a net
-# that the ECO did not touch, next to one that it did: that net loses its
-# wires too and the routing starts again, at most eight times. The error
-# that reaches Tcl names only the message, so the pins are read from the
-# router's output, which is kept in a file for each attempt. (r10 stopped so
-# after 57 minutes, at two scan inputs of untouched registers.)
-proc find_iterm { block full_name } {
-  set slash [string last / $full_name]
-  set inst_name [string range $full_name 0 [expr { $slash - 1 }]]
-  set pin_name [string range $full_name [expr { $slash + 1 }] end]
-  foreach name [list $inst_name [string map {\\ ""} $inst_name]] {
-    set inst [$block findInst $name]
-    if { $inst != "NULL" } {
-      return [$inst findITerm $pin_name]
-    }
-  }
-  return "NULL"
-}
-for { set attempt 0 } { 1 } { incr attempt } {
-  set trace $::env(LOG_DIR)/eco_route_$attempt.log
-  utl::teeFileBegin $trace
-  set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args } message]
-  utl::teeFileEnd
-  if { !$failed } {
-    break
-  }
+# that the ECO did not touch, next to one that it did (r10 after 57 minutes,
+# r11 after 84 minutes in two runs, at the same pin). A second
+# detailed_route in the same session then routed the whole level again
+# (30,656 violations in its first pass on r11), so the stage stops instead
+# and names the pins, which go into ECO_REROUTE_PINS for the next run.
+set trace $::env(LOG_DIR)/eco_route.log
+utl::teeFileBegin $trace
+set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args } message]
+utl::teeFileEnd
+if { $failed } {
   set channel [open $trace]
   set output [read $channel]
   close $channel
-  set pins [lmap {whole name} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set name }]
-  if { $attempt >= 8 || ![llength $pins] } {
-    utl::error FLW 986 "detailed routing of the ECO failed: $message"
+  set pins [lsort -unique [lmap {whole name} [regexp -all -inline {Pin (\S+) does not have access point} $output] { set name }]]
+  if { [llength $pins] } {
+    utl::error FLW 986 "detailed routing of the ECO stopped at pins without access point; add them to ECO_REROUTE_PINS: $pins"
   }
-  global_route -start_incremental
-  foreach pin_name [lsort -unique $pins] {
-    set iterm [find_iterm $block $pin_name]
-    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
-      utl::error FLW 987 "detailed routing of the ECO failed at $pin_name, which names no connected pin"
-    }
-    set net [$iterm getNet]
-    utl::warn FLW 988 "no access point at $pin_name: [$net getName] is routed again"
-    if { [$net getWire] != "NULL" } {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
+  utl::error FLW 990 "detailed routing of the ECO failed: $message"
 }
 if { ![design_is_routed] } {
   utl::error FLW 984 "nets left open after the ECO's routing"
