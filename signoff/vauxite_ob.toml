@@ -7,15 +7,17 @@ patience = 4
 # The CI's early check of the placed top sets slice_views to the base
 # variant, where the abstract of the placed slice lies.
 # top_variant names the flow variant of the top's final layout: eco, after
-# the ECO stage, or base, straight from the flow's finish.
+# the ECO stage, or base, straight from the flow's finish. top_work is the
+# flow's work folder (the Makefile's TOP_WORK).
 [vars]
 slice_views = "build/flow_slice/results/asap7/book_slice/eco"
 top_variant = "eco"
+top_work = "build/flow_top"
 
 [files]
-synth = "build/flow_top/results/asap7/vauxite_ob/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/vauxite_ob/$top_variant/6_final.odb"
-gds = "build/flow_top/results/asap7/vauxite_ob/$top_variant/6_final.gds"
+synth = "$top_work/results/asap7/vauxite_ob/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/vauxite_ob/$top_variant/6_final.odb"
+gds = "$top_work/results/asap7/vauxite_ob/$top_variant/6_final.gds"
 
 [[mode]]
 name = "func"

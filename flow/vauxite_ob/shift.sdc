@@ -13,6 +13,15 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
+# The slice's views give one arc from the clock pin to each output, and it
+# comes out later than the slice's own shortest path: on r11's routed slice,
+# flat timing at FF read the hold slack through every one of its 704 outputs
+# in the four placements 10.1 to 17.7 ps lower than this level on the fast
+# view did (cfg_rdata[16] and [18] the furthest). The early derate of 0.86 on
+# those arcs covers the largest gap on the shortest arc, 218.5 ps
+# (runs/r17_top.rst); it acts on hold paths from the slices alone.
+set_timing_derate -early -cell_delay 0.86 [get_lib_cells */book_slice]
+
 # Drivers and loads at every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4.0 [all_outputs]
