@@ -19,8 +19,13 @@ set_timing_derate -late 1.05 -net_delay
 # in the four placements 10.1 to 17.7 ps lower than this level on the fast
 # view did (cfg_rdata[16] and [18] the furthest). The early derate of 0.86 on
 # those arcs covers the largest gap on the shortest arc, 218.5 ps
-# (runs/r17_top.rst); it acts on hold paths from the slices alone.
-set_timing_derate -early -cell_delay 0.86 [get_lib_cells */book_slice]
+# (runs/r17_top.rst); it acts on hold paths from the slices alone. Flat
+# timing reads the slices as netlists, where there is no such cell, and a
+# derate on an empty list would apply to every cell.
+set slice_views [get_lib_cells -quiet */book_slice]
+if {[llength $slice_views] > 0} {
+  set_timing_derate -early -cell_delay 0.86 $slice_views
+}
 
 # Drivers and loads at every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
