@@ -183,7 +183,7 @@ reach that figure.
      - 
    * - r15
      - top, 26e37ab, on r11's slice
-     - routed and signed off (run not ended at this record); ECO stage routed
+     - routed; the full run of its base layout did not end, two of its ECO layout were stopped by memory limits; ECO stage routed
      - +17.1 ps after the ECO stage (sign-off; setup passed before it too)
      - 
      - +4.2 ps after the ECO stage, -1.96 ps before
@@ -201,6 +201,16 @@ reach that figure.
      - 
      - 
      - 
+   * - r17
+     - top, f252635, on r11's slice
+     - routed and signed off (base layout; DRC had not ended at this record); no ECO stage
+     - setup passes (sign-off)
+     - 
+     - -4.35 ps
+     - 0
+     - not ended
+     - 
+     - 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
@@ -208,11 +218,13 @@ Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
 the floorplan trials r12 and r13), ``r14_slice_trial.rst``,
-``r15_top_route.rst``, ``r16_slice_trial.rst``.
+``r15_top_route.rst``, ``r16_slice_trial.rst``, ``r17_top.rst`` (with
+its analyses in ``r17/``).
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
-``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``.
+``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``,
+``r17_top_routed.png``.
 
 The top's figures in r05 leave out the paths inside the slices (the slice
 is a macro there).

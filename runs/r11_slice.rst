@@ -281,3 +281,27 @@ Since the stage repeats exactly, the next attempt can name the net ahead
 of routing. The retry has to start a new session from the repaired
 database with the pins that failed, rather than route again in the same
 session.
+
+The ECO stage, a fifth time
+---------------------------
+
+The stage now routes again, with the nets that it touches, the nets of
+the pins named in ``ECO_REROUTE_PINS`` (the slice's config names
+``pipeline/s2_op[35]$_DFFE_PP_/D``), and stops with the failing pins named
+if the router meets DRT-1231, instead of routing again in the same session
+(b622f89). Run from b622f89 at 8 threads on r11's base layout, its repair
+came out as in the four runs before (-39.39 ps and +8.03 ps estimated, 858
+cells new or resized), now with 2,042 nets to route:
+
+.. code-block:: text
+
+   [INFO FLW-0988] pipeline/s2_op[35]$_DFFE_PP_/D: pipeline/_04846_ is routed again
+   [INFO FLW-0983] 858 cells new or resized, 2042 nets to route again
+   [INFO DRT-0199]   Number of violations = 7491.
+
+Its first pass ended at the same 7,491 violations as before, after 42
+minutes, at 34.6 GB. The run was stopped early in its second pass, about
+half an hour before the point where the earlier runs had stopped, because
+the top's detailed route (19.4 GB) could not run beside it and the top's
+sign-off had to end within the session (r17). Whether naming the pin ahead
+of routing takes the route past it is therefore not known.

@@ -11,7 +11,7 @@ spine (dispatch, queues, merge, APB registers), and the hardened partition
 table in four 256x128 SRAMs with a 16-entry stash, eight 128x64 level banks
 and 16 own-order entries.
 
-![Top level routed (r15, flow of 26e37ab, on the views of r11's slice): the four slices in blue, the spine's flops in green, the keep-out the empty square a third of the way up](runs/r15_top_routed.png)
+![Top level routed (r17, flow of f252635, on the views of r11's slice): the four slices in blue, the spine's flops in green, the keep-out the empty square a third of the way up](runs/r17_top_routed.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -21,51 +21,53 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Not signed off.** The latest runs at both levels are r11 for the slice
-(`runs/r11_slice.rst`, RTL of f993fc2, flow of 013e46e) and r15 for the top
-(`runs/r15_top_route.rst`, flow of 26e37ab), which was built on the views of
-r11's routed slice. The slice's full `signoff run` of that routed layout
-passes 24 checks, DRC, LVS, IR drop and gatesim among them, and leaves
-slack, clocks and electrical open. Its ECO stage, which should repair
-these, stops in its detailed route at DRT-1231 on a pin that it did not
-touch; the stage's retry then costs a full detailed route (three hours), so
-no ECO layout of r11 exists. The top was routed, and its full `signoff
-run` is listed below. None of these figures was made by one `make
-signoff`: the top was built with the slice's views of the base variant
-passed by hand, and its finish ran with the flow's own targets after a
-commit had restarted its stamps. The current RTL (8333ac1) moves the stash
-relocation check into S3 and shortens the own array's paths. No layout of
-it exists. Its trial r16 (`runs/r16_slice_trial.rst`), with a further
-pipeline change that is not on main, reached -46.3 ps after the
-global-route repair, against -108.5 ps for r14 and -31.4 ps for r11.
+**Not signed off.** The latest runs are r11 for the slice
+(`runs/r11_slice.rst`, RTL of f993fc2, flow of 013e46e) and r17 for the top
+(`runs/r17_top.rst`, flow of f252635), built on the views of r11's routed
+slice. The slice's full `signoff run` passes 24 checks, DRC, LVS, IR drop
+and gatesim among them, and leaves slack, clocks and electrical open. Its
+ECO stage, which should repair these, stopped twice in its detailed route
+at DRT-1231 on a pin that it did not touch; the stage now routes that pin's
+net again from the start (b622f89), and a run with it was stopped in its
+second pass to free memory for the top, so no ECO layout of r11 exists.
+The top's full `signoff run` of r17, before its ECO stage, passes every
+check but slack, electrical, levels and record, IR drop among them: r17
+widened the grid's M8 and M9 straps and put them at a ninth of the bump
+pitch, which took the drop from 2.97% to 1.75% (VSS) and 2.83% to 1.45%
+(VDD) against 2.0%, and derated the slice's arcs early, since flat timing
+read every slice output's hold 10.1 to 17.7 ps worse than the views did.
+None of these figures was made by one `make signoff`: the top was built
+with the slice's base views passed on make's command line. The current RTL
+(8333ac1) moves the stash relocation check into S3 and shortens the own
+array's paths; no layout of it exists. Its trial r16
+(`runs/r16_slice_trial.rst`), with a further pipeline change that is not on
+main, reached -46.3 ps after the global-route repair, against -108.5 ps for
+r14 and -31.4 ps for r11.
 
 Open at the slice (r11's routed layout, full run): setup -78.1 ps at SS
 (2,210 endpoints), hold -15.5 ps at FF (26 endpoints), 12 slew misses up to
 332 ps, one port (`scan_out[1]`) without a buffer (the flow now buffers
 every scan port, fca9f56, but no layout with it has been signed off), and
 clock slew 67.5 ps at TT on one pin. Port skew passes, and IR drop is 0.83%
-on VDD and 0.66% on VSS against 1.0%. At the top (r15, routed, before its
-ECO stage) the full run passes setup, clocks, gatesim and the checks ahead
-of them, misses hold by 1.96 ps at FF on 21 endpoints of the level merge
-and the slew limit on 2 pins (362.7 ps), and reads a static IR drop of
-2.97% on VSS and 2.83% on VDD against 2.0%, worst at the slice instances,
-where each slice now counts with its own run's 100.7 mW (r10 read 0.59%;
-the cause was not analysed). Its DRC, LVS and mutant checks had not ended
-when this was written. The top's ECO stage repaired hold to +5.0 ps before
-routing and routed its 270 changed nets to no violation. On that layout a
-`signoff run --only slack,electrical,clocks` passes all three (setup +17.1
-ps at SS, hold +4.2 ps at FF); its full run was not made. The top's level check cannot
-pass while the slice's run does not. Across both levels (r15 on r11), flat
-timing is -77.0 ps setup at SS (inside the slices), and hold -15.5 ps at FF
-inside the slices, -11.0 ps at FF on slice outputs into the spine (which
-the top's own run, on the slices' views, does not see) and -9.0 ps at SS in
-shift (from the top's `scan_in[1]` port into the spine). The clock tree misses
-its skew and insertion targets, at 247.5 ps and 739.1 ps at SS (r10: 292.1
-ps and 863.8 ps); the slices' registers span 448.6 to 596.0 ps and the
-spine's 498.7 to 696.1 ps, so these targets need a different tree, not
-repair. Each open item has its figure in `signoff/pending`, and the RTL is
-not frozen. `make ci` passed 7 of 7 steps in a clean clone of af8bee6
-(RTL of 8333ac1) with an empty HOME (3,536 s, on a loaded machine).
+on VDD and 0.66% on VSS against 1.0%. Open at the top (r17, routed, before
+its ECO stage, which was not run on r17): hold -4.35 ps at FF on 12
+endpoints of the APB bridge, and 6 pins over the slew limit (353.4 ps);
+setup, clocks, gatesim, LVS, IR, power and mutants pass; DRC had not ended
+when this was written (r10's ECO layout passed it). On r15, the top's ECO
+stage took hold to +4.2 ps and slew to no miss. The top's level check
+cannot pass while the slice's run does not. Across both levels (r17 on
+r11), flat timing is -76.9 ps setup at SS (inside the slices); hold is
+-15.5 ps at FF inside the slices, every slice output into the spine now
+holds +7.5 ps or more at FF (r15: -11.0 ps), and paths from the top's
+`scan_in[1]` port miss by up to 23.7 ps (SS, shift), which flat timing
+alone reads, since it takes the ports' budgets from the mean arrival over
+the slices' registers too. The clock tree misses its skew and insertion
+targets, at 249.3 ps and 742.3 ps at SS; the slices' registers span 449.8
+to 573.8 ps and the spine's 500.6 to 699.2 ps, so these targets need a
+different tree, not repair. Each open item has its figure in
+`signoff/pending`, and the RTL is not frozen. `make ci` passed 7 of 7 steps
+in a clean clone of 0d89268 with an empty HOME (2,466 s, on a loaded
+machine).
 
 ## Targets and results
 
@@ -75,18 +77,18 @@ not frozen. `make ci` passed 7 of 7 steps in a clean clone of af8bee6
 | cycles per event, one saturated slice | 2.0 | 2.00 | same run |
 | bench runs | all pass | 11 of 11 on RTL (a20f4df adds a section to `test=own`; its bench passes at both levels); every run on the slice's and the top's routed netlists passes (gatesim, 22 of 22 each) | same run, and `--only lock,design,bench` on a20f4df; full `signoff run` of r11's slice and r15's top, RTL of f993fc2 |
 | coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.7% | `signoff run --only lock,design,bench,coverage,mutants`, commit 79bba10 (and 52a915e, the same figures on the RTL before it) |
-| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run, and 8333ac1 (the same counts, another top draw); survivors in runs/README.rst |
+| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run, and 8333ac1 and r17's full run (the same counts, another top draw); survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
 | slice setup and hold, extracted, SS and FF | no negative slack | setup -78.1 ps at SS, hold -15.5 ps at FF (r10: -226 ps, -36.3 ps) | r11, full `signoff run` of the routed layout before its ECO, flow of 013e46e |
-| top setup and hold, extracted, slices as views | no negative slack | after the ECO stage: setup +17.1 ps at SS, hold +4.2 ps at FF; before it: hold -1.96 ps at FF on 21 endpoints (r10: +15.5 ps and +4.9 ps after its ECO) | r15 on r11's slice views, `signoff run --only slack,electrical,clocks` of the ECO's layout; full `signoff run` of the layout before it |
-| flat timing across both levels, extracted | no negative slack | setup -77.0 ps (SS, inside the slices); hold -15.5 ps (FF, inside the slices), -11.0 ps (FF, slice outputs into the spine), -9.0 ps (SS, shift) and -1.1 ps (SS, func), both from the top's `scan_in[1]` port (r10: -226.1, -37.3 and -36.3 ps) | r15 on r11, `scripts/flat_checks.sh final` |
-| clock skew across both levels | at most 100 ps | 247.5 ps at SS (r10: 292.1 ps) | r15 on r11, `scripts/clock_tree.tcl` |
-| insertion delay across both levels | at most 595 ps | 739.1 ps at SS (r10: 863.8 ps), at the spine's APB bridge registers | same run |
-| SLVT share | at most 28% | 6.1% of both levels' cells (r10: 7.7%) | r15 on r11, `scripts/flat_checks.sh final` (`scripts/vt_share.py`) |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.83% VDD and 0.66% VSS; top 2.83% VDD and 2.97% VSS with the bump sources, each slice at 100.7 mW (r10: 0.59% and 0.50%) | r11 and r15, full `signoff run` at each level |
-| DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: LVS passes on the routed layout, DRC passes on the ECO's layout (333 of 1,665 windows) | slice r11; top r10 (r15's had not ended) |
-| routing | no violation | both levels routed with no violation | r11 and r15 (the `routing` check of each full run) |
-| scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 5,915 flops (routed netlists) | r10, `scripts/flat_checks.sh final` (`scripts/scan_shift.sh`) |
+| top setup and hold, extracted, slices as views | no negative slack | r17 before its ECO stage: setup passes at every corner, hold -4.35 ps at FF on 12 endpoints (the slice arcs now derated early to 0.86); r15 after its ECO stage: setup +17.1 ps at SS, hold +4.2 ps at FF (without that derate) | r17 on r11's slice views, full `signoff run`; r15, `signoff run --only slack,electrical,clocks` of the ECO's layout |
+| flat timing across both levels, extracted | no negative slack | setup -76.9 ps (SS, inside the slices); hold -15.5 ps (FF, inside the slices), +7.5 ps or more on slice outputs into the spine (r15: -11.0 ps), -23.7 ps (SS, shift), -19.1 ps (FF, shift) and -15.0 ps (SS, func) from the top's `scan_in[1]` port, against port budgets taken from the mean arrival over both levels (r10: -226.1, -37.3 and -36.3 ps) | r17 on r11, `scripts/flat_checks.sh final` |
+| clock skew across both levels | at most 100 ps | 249.3 ps at SS (r15: 247.5 ps, r10: 292.1 ps) | r17 on r11, `scripts/clock_tree.tcl` |
+| insertion delay across both levels | at most 595 ps | 742.3 ps at SS (r15: 739.1 ps, r10: 863.8 ps), at the spine's APB bridge registers | same run |
+| SLVT share | at most 28% | 6.1% of both levels' cells (r10: 7.7%) | r17 on r11, `scripts/flat_checks.sh final` (`scripts/vt_share.py`) |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.83% VDD and 0.66% VSS; top 1.45% VDD and 1.75% VSS with the bump sources, each slice at 100.7 mW (r15, on the grid before: 2.83% and 2.97%) | r11 and r17, full `signoff run` at each level |
+| DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: LVS passes on r17's routed layout; DRC passed on r10's ECO layout (333 of 1,665 windows), and r17's had not ended at this writing | slice r11; top r17 and r10 |
+| routing | no violation | both levels routed with no violation | r11 and r17 (the `routing` check of each full run) |
+| scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 5,915 flops (routed netlists) | r15's ECO netlist on r11's slice, `scripts/scan_shift.sh` (33 min); r10 |
 | slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries; 83,883 synthesised and 96,112 placed (with taps and fill) in r10 | r03, r10 |
 | spine cells | about 16,000 (estimate) | 34,218; 37,869 routed | synthesis of RTL a4bd258, r09 |
 | SRAMs | 48 | 48 | design |
