@@ -203,12 +203,12 @@ reach that figure.
      - 
    * - r17
      - top, f252635, on r11's slice
-     - routed and signed off (base layout; DRC had not ended at this record); no ECO stage
+     - routed and signed off (base layout, SIGNOFF FAIL: slack, electrical); no ECO stage
      - setup passes (sign-off)
      - 
      - -4.35 ps
      - 0
-     - not ended
+     - pass
      - 
      - 
 

@@ -140,6 +140,10 @@ shortened:
    FAIL  ir           2 of 3 items passed, 1740 s
            fail pending/*: nothing fails under the pending row vauxite_ob:ir: remove the row
    PASS  mutants      2 of 2 items passed, 3474 s
+   PASS  drc          3 of 3 items passed, 6119 s
+   OPEN  levels       0 of 1 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF FAIL vauxite_ob (not signed off): 25 passed; failed: ir, slack, electrical; open: levels, record; not applicable: frozen, antenna, rebuilt, faults
 
 Also passing: lock, design, size, placement, structure, equiv, crossings,
 parasitics, corners, grid, bench, exceptions, constrained, rtl, macros and
@@ -168,7 +172,8 @@ and ``SLICE_RESULTS`` on r11's base layout:
   breaks up to 34.5 ps, ``scan_en`` hold up to 391.9 ps and ``scan_out[4]``
   shift setup 205.8 ps; every path across a slice's edge has positive
   slack;
-- SLVT share 6.1%.
+- SLVT share 6.1%;
+- scan shift: pass, 2,304 bits through 9 chains of up to 5,915 flops.
 
 A full run of r15's ECO layout was started twice in this session, in a
 memory group of 12 GB and then 20 GB, and the kernel stopped both (yosys

@@ -30,8 +30,10 @@ ECO stage, which should repair these, stopped twice in its detailed route
 at DRT-1231 on a pin that it did not touch; the stage now routes that pin's
 net again from the start (b622f89), and a run with it was stopped in its
 second pass to free memory for the top, so no ECO layout of r11 exists.
-The top's full `signoff run` of r17, before its ECO stage, passes every
-check but slack, electrical, levels and record, IR drop among them: r17
+The top's full `signoff run` of r17, before its ECO stage, ended at SIGNOFF
+FAIL with 25 checks passed, DRC, LVS and IR drop among them; it failed
+slack and electrical, left levels and record open, and failed ir only for
+the pending row that its pass made stale (removed since). r17
 widened the grid's M8 and M9 straps and put them at a ninth of the bump
 pitch, which took the drop from 2.97% to 1.75% (VSS) and 2.83% to 1.45%
 (VDD) against 2.0%, and derated the slice's arcs early, since flat timing
@@ -52,8 +54,8 @@ clock slew 67.5 ps at TT on one pin. Port skew passes, and IR drop is 0.83%
 on VDD and 0.66% on VSS against 1.0%. Open at the top (r17, routed, before
 its ECO stage, which was not run on r17): hold -4.35 ps at FF on 12
 endpoints of the APB bridge, and 6 pins over the slew limit (353.4 ps);
-setup, clocks, gatesim, LVS, IR, power and mutants pass; DRC had not ended
-when this was written (r10's ECO layout passed it). On r15, the top's ECO
+setup, clocks, gatesim, DRC (333 windows), LVS, IR, power and mutants
+pass. On r15, the top's ECO
 stage took hold to +4.2 ps and slew to no miss. The top's level check
 cannot pass while the slice's run does not. Across both levels (r17 on
 r11), flat timing is -76.9 ps setup at SS (inside the slices); hold is
@@ -86,9 +88,9 @@ machine).
 | insertion delay across both levels | at most 595 ps | 742.3 ps at SS (r15: 739.1 ps, r10: 863.8 ps), at the spine's APB bridge registers | same run |
 | SLVT share | at most 28% | 6.1% of both levels' cells (r10: 7.7%) | r17 on r11, `scripts/flat_checks.sh final` (`scripts/vt_share.py`) |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.83% VDD and 0.66% VSS; top 1.45% VDD and 1.75% VSS with the bump sources, each slice at 100.7 mW (r15, on the grid before: 2.83% and 2.97%) | r11 and r17, full `signoff run` at each level |
-| DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: LVS passes on r17's routed layout; DRC passed on r10's ECO layout (333 of 1,665 windows), and r17's had not ended at this writing | slice r11; top r17 and r10 |
+| DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: DRC (333 of the 1,665 windows, the tool's draw) and LVS pass on r17's routed layout | slice r11; top r17 |
 | routing | no violation | both levels routed with no violation | r11 and r17 (the `routing` check of each full run) |
-| scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 5,915 flops (routed netlists) | r15's ECO netlist on r11's slice, `scripts/scan_shift.sh` (33 min); r10 |
+| scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 5,915 flops (routed netlists) | r17's routed top on r11's slice, `scripts/flat_checks.sh final` (`scripts/scan_shift.sh`, 29 min); r15's ECO netlist the same |
 | slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries; 83,883 synthesised and 96,112 placed (with taps and fill) in r10 | r03, r10 |
 | spine cells | about 16,000 (estimate) | 34,218; 37,869 routed | synthesis of RTL a4bd258, r09 |
 | SRAMs | 48 | 48 | design |
