@@ -69,7 +69,7 @@ to 573.8 ps and the spine's 500.6 to 699.2 ps, so these targets need a
 different tree, not repair. Each open item has its figure in
 `signoff/pending`, and the RTL is not frozen. `make ci` passed 7 of 7 steps
 in a clean clone of 0d89268 with an empty HOME (2,466 s, on a loaded
-machine).
+machine); the commits after it change only docs, runs/ and `signoff/pending`.
 
 ## Targets and results
 
