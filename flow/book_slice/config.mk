@@ -150,3 +150,14 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # point) in earlier runs, on nets that the ECO did not touch: their nets are
 # routed again with the touched ones. r11 stopped at this pin twice.
 export ECO_REROUTE_PINS = pipeline/s2_op[35]$$_DFFE_PP_/D
+# Threshold swaps ahead of the repair (flow/common/vt_swap.tcl): the cells
+# of paths under 10 ps of setup slack go one threshold faster, in at most 12
+# rounds, unless their hold slack is under 15 ps or SLVT would pass 20% of
+# the cells (the requirement allows 28%). On r11's routed slice this took the
+# worst setup slack from -78.1 to -42.5 ps and the failing endpoints from
+# 2,210 to 248 in 6,468 swaps, with no wire changed.
+export ECO_VT_SWAP = 1
+export ECO_VT_SETUP_MARGIN = 10
+export ECO_VT_HOLD_GUARD = 15
+export ECO_VT_SLVT_SHARE = 0.20
+export ECO_VT_ROUNDS = 12

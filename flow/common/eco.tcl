@@ -2,8 +2,11 @@
 #
 # Run by the Makefile's eco stages through the flow's 'run' target, as the
 # flow variant 'eco'. It reads the routed database (ECO_SOURCE, the base
-# variant's 6_final.odb) and the flow's extraction of it (ECO_SPEF), repairs
-# slew, capacitance, setup and hold on those parasitics, legalises only the new and resized cells, reroutes the nets
+# variant's 6_final.odb) and the flow's extraction of it (ECO_SPEF). With
+# ECO_VT_SWAP = 1 it first moves the cells of failing setup paths and the
+# drivers of slew misses to faster thresholds (vt_swap.tcl), which keeps
+# every wire. It then repairs slew, capacitance, setup and hold on those
+# parasitics, legalises only the new and resized cells, reroutes the nets
 # whose pins changed or moved, fills again and writes 5_route.odb and
 # 5_route.sdc into this folder's results, from which the flow's finish stage
 # writes the final layout.
@@ -12,11 +15,14 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
 set block [ord::get_db_block]
 source $::env(FLOW_ROOT)/flow/common/netlist_procs.tcl
+source $::env(FLOW_ROOT)/flow/common/vt_swap.tcl
 
-# Cells before the ECO, by name, with master and place
+# Cells before the ECO, by name, with master and place. The master is
+# recorded without its threshold, so that a threshold swap, which keeps the
+# cell's outline and pins, counts as no change.
 set before {}
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  dict set before [$inst getName] [list [vt_base [[$inst getMaster] getName]] [$inst getLocation]]
 }
 
 # Wire parasitics for the nets that the repair changes, as the level's flow
@@ -59,6 +65,19 @@ report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
 
+# Threshold swaps, which need no new routing: setup first, then slew
+if { [env_var_or_empty ECO_VT_SWAP] eq "1" } {
+  vt_report $block "before the threshold swaps"
+  set vt_swapped [vt_swap_setup $block $::env(ECO_VT_SETUP_MARGIN) $::env(ECO_VT_HOLD_GUARD) \
+    $::env(ECO_VT_SLVT_SHARE) $::env(ECO_VT_ROUNDS)]
+  set vt_slew [vt_swap_slew $block 3]
+  vt_report $block "after the threshold swaps"
+  utl::info FLW 966 "after [llength $vt_swapped] setup and $vt_slew slew threshold swaps:"
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance
+}
+
 # Repair: electrical first, then setup, then hold
 repair_design_helper
 repair_timing_helper -setup -max_iterations $::env(ECO_SETUP_MOVES)
@@ -93,7 +112,7 @@ set changed {}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] } {
+  if { [dict exists $before $name] && [lindex [dict get $before $name] 0] eq [vt_base [[$inst getMaster] getName]] } {
     if { [$inst getPlacementStatus] eq "PLACED" } {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
@@ -111,7 +130,7 @@ foreach inst $locked {
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if { [dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]] } {
+  if { [dict exists $before $name] && [dict get $before $name] eq [list [vt_base [[$inst getMaster] getName]] [$inst getLocation]] } {
     continue
   }
   foreach iterm [$inst getITerms] {

@@ -128,3 +128,9 @@ export CTS_HOLD_BUFFER_PERCENT = 30
 SLICE_GDS ?= $(SLICE_RESULTS)/6_final.gds
 export ADDITIONAL_GDS = $(wildcard $(SLICE_GDS))
 export GDS_ALLOW_EMPTY = book_slice|fake.*
+
+# ECO stage (flow/common/eco.tcl)
+# Pins at which the ECO's detailed route stopped with DRT-1231 (no access
+# point), on nets that the ECO did not touch: their nets are routed again with
+# the touched ones. r17 stopped at this pin in the second optimisation pass.
+export ECO_REROUTE_PINS = g_port[3].u_port.u_event_queue.g_entry[1].data_q[56]$$_DFF_P_/SI
