@@ -39,19 +39,21 @@ if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
 # nets that it changes; the routes also guide the detailed route of those
 # nets. The flow's extraction is read afterwards, so that every net the
 # repair leaves alone keeps its extracted parasitics.
+# The flow's extraction of the routed database is read for each corner: with
+# one read for both, the fast corner's hold came out 6 ps off sign-off's.
+proc read_parasitics {} {
+  estimate_parasitics -global_routing
+  if { ![file exists $::env(ECO_SPEF)] } {
+    utl::error FLW 980 "no parasitics at $::env(ECO_SPEF)"
+  }
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+}
 remove_fillers
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
-estimate_parasitics -global_routing
-
-# The flow's extraction of the routed database, read for each corner: with
-# one read for both, the fast corner's hold came out 6 ps off sign-off's.
-if { ![file exists $::env(ECO_SPEF)] } {
-  utl::error FLW 980 "no parasitics at $::env(ECO_SPEF)"
-}
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
+read_parasitics
 
 # Constraints as the flow's timing repair reads them after the tree
 set ::clock_tree_built 1
@@ -76,6 +78,10 @@ if { [env_var_or_empty ECO_VT_SWAP] eq "1" } {
   report_worst_slack -max
   report_worst_slack -min
   report_check_types -max_slew -max_capacitance
+  # The swaps leave the estimator's record of the parasitics inconsistent,
+  # and repair_design then stops (EST-0104, r11), so they are estimated and
+  # read again; a swap changes no wire, so the extraction still holds.
+  read_parasitics
 }
 
 # Repair: electrical first, then setup, then hold
