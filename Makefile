@@ -121,21 +121,24 @@ slice-final: slice-route
 	$(call stage,$(SLICE_STAMPS)/final,$(SLICE_STAMPS)/route $(SLICE_CONFIG),,\
 	  $(SLICE_ORFS) do-finish do-gds)
 
-# ECO on the routed slice: repair on the flow's own extraction of the final
-# layout, then the finish stages again, as the flow variant 'eco'
+# ECO on the routed slice: threshold swaps (eco_vt.tcl, in a session of its
+# own), then repair on the flow's own extraction of the final layout, then
+# the finish stages again, as the flow variant 'eco'
 # The hold repair is bounded as after the tree. The setup repair may take
 # 1,000 iterations: on r10's routed slice, 200 left 226 endpoints and
 # -956 ps of TNS, 1,000 left 62 and -243 ps, at about the same WNS (-28.5
 # and -27.4 ps, before the reroute), for 11 more minutes.
-ECO_INPUTS := flow/common/eco.tcl flow/common/netlist_procs.tcl
+ECO_INPUTS := flow/common/eco.tcl flow/common/netlist_procs.tcl flow/common/vt_swap.tcl
 ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
   ECO_SETUP_MOVES=1000 ECO_HOLD_BUFFER_PERCENT=5
+ECO_VT_RUN = run RUN_SCRIPT=$(abspath flow/common/eco_vt.tcl) RUN_LOG_NAME_STEM=eco_vt FLOW_VARIANT=eco
 
 slice-eco: slice-final
-	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final $(ECO_INPUTS) $(SLICE_CONFIG),$(ECO_RUN),\
+	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final $(ECO_INPUTS) flow/common/eco_vt.tcl $(SLICE_CONFIG),$(ECO_VT_RUN) $(ECO_RUN),\
 	  rm -rf $(SLICE_ECO) $(SLICE_WORK)/logs/asap7/book_slice/eco $(SLICE_WORK)/reports/asap7/book_slice/eco && \
 	  mkdir -p $(SLICE_ECO) && \
-	  $(SLICE_ORFS) $(ECO_RUN) ECO_SOURCE=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
+	  $(SLICE_ORFS) $(ECO_VT_RUN) ECO_SOURCE=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
+	  $(SLICE_ORFS) $(ECO_RUN) ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_vt_swap.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
 # Views are written one corner a session, because with several corners loaded

@@ -150,7 +150,7 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # point) in earlier runs, on nets that the ECO did not touch: their nets are
 # routed again with the touched ones. r11 stopped at this pin twice.
 export ECO_REROUTE_PINS = pipeline/s2_op[35]$$_DFFE_PP_/D
-# Threshold swaps ahead of the repair (flow/common/vt_swap.tcl): the cells
+# Threshold swaps ahead of the repair (flow/common/eco_vt.tcl): the cells
 # of paths under 10 ps of setup slack go one threshold faster, in at most 12
 # rounds, unless their hold slack is under 15 ps or SLVT would pass 20% of
 # the cells (the requirement allows 28%). On r11's routed slice this took the

@@ -2,10 +2,9 @@
 #
 # Run by the Makefile's eco stages through the flow's 'run' target, as the
 # flow variant 'eco'. It reads the routed database (ECO_SOURCE, the base
-# variant's 6_final.odb) and the flow's extraction of it (ECO_SPEF). With
-# ECO_VT_SWAP = 1 it first moves the cells of failing setup paths and the
-# drivers of slew misses to faster thresholds (vt_swap.tcl), which keeps
-# every wire. It then repairs slew, capacitance, setup and hold on those
+# variant's 6_final.odb, or the threshold swaps' 5_0_vt_swap.odb written by
+# eco_vt.tcl from it) and the flow's extraction of the routed database
+# (ECO_SPEF). It repairs slew, capacitance, setup and hold on those
 # parasitics, legalises only the new and resized cells, reroutes the nets
 # whose pins changed or moved, fills again and writes 5_route.odb and
 # 5_route.sdc into this folder's results, from which the flow's finish stage
@@ -15,6 +14,7 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_SOURCE)
 set block [ord::get_db_block]
 source $::env(FLOW_ROOT)/flow/common/netlist_procs.tcl
+# vt_base, so that a threshold swap by the repair counts as no change
 source $::env(FLOW_ROOT)/flow/common/vt_swap.tcl
 
 # Cells before the ECO, by name, with master and place. The master is
@@ -66,23 +66,6 @@ utl::info FLW 981 "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
 report_check_types -max_slew -max_capacitance
-
-# Threshold swaps, which need no new routing: setup first, then slew
-if { [env_var_or_empty ECO_VT_SWAP] eq "1" } {
-  vt_report $block "before the threshold swaps"
-  set vt_swapped [vt_swap_setup $block $::env(ECO_VT_SETUP_MARGIN) $::env(ECO_VT_HOLD_GUARD) \
-    $::env(ECO_VT_SLVT_SHARE) $::env(ECO_VT_ROUNDS)]
-  set vt_slew [vt_swap_slew $block 3]
-  vt_report $block "after the threshold swaps"
-  utl::info FLW 966 "after [llength $vt_swapped] setup and $vt_slew slew threshold swaps:"
-  report_worst_slack -max
-  report_worst_slack -min
-  report_check_types -max_slew -max_capacitance
-  # The swaps leave the estimator's record of the parasitics inconsistent,
-  # and repair_design then stops (EST-0104, r11), so they are estimated and
-  # read again; a swap changes no wire, so the extraction still holds.
-  read_parasitics
-}
 
 # Repair: electrical first, then setup, then hold
 repair_design_helper

@@ -4,8 +4,8 @@
 # threshold implant (LVTN/LVTP, RVTN/RVTP, SLVTN/SLVTP): sizes, pins and
 # obstructions are the same. A cell swapped to another threshold therefore
 # keeps its place and its wires, and the layout needs no new routing, only a
-# new GDS. The ECO stage (eco.tcl) uses these procedures ahead of its own
-# repair, which moves cells and routes again.
+# new GDS. The slice's ECO stage runs them in eco_vt.tcl, ahead of the
+# repair in eco.tcl, which moves cells and routes again.
 #
 # Order from slow to fast: RVT (_R), LVT (_L), SLVT (_SL).
 
