@@ -129,8 +129,11 @@ slice-final: slice-route
 # -956 ps of TNS, 1,000 left 62 and -243 ps, at about the same WNS (-28.5
 # and -27.4 ps, before the reroute), for 11 more minutes.
 ECO_INPUTS := flow/common/eco.tcl flow/common/netlist_procs.tcl flow/common/vt_swap.tcl
+# Buffer removal is left out: on r11's slice after its threshold swaps, the
+# setup repair stopped at GRT-0013 (a net missing from the global router's
+# structures when merged with another) after 100 moves.
 ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
-  ECO_SETUP_MOVES=1000 ECO_HOLD_BUFFER_PERCENT=5
+  ECO_SETUP_MOVES=1000 ECO_HOLD_BUFFER_PERCENT=5 SKIP_BUFFER_REMOVAL=1
 ECO_VT_RUN = run RUN_SCRIPT=$(abspath flow/common/eco_vt.tcl) RUN_LOG_NAME_STEM=eco_vt FLOW_VARIANT=eco
 
 slice-eco: slice-final

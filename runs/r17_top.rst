@@ -107,9 +107,10 @@ Flow figures
      - 68 min, 8 threads (18.3 GB), 26 passes
      - 62 min, 8 threads (19.4 GB), 26 passes; 402,562 um
 
-The top's ECO stage was not run on r17: its detailed route needs about
-19.5 GB, and it could not run beside the full sign-off (which peaked above
-26 GB) and still leave the sign-off time to end in the session.
+The top's ECO stage was not run in the session that routed r17: its
+detailed route needs about 20 GB, and it could not run beside the full
+sign-off (which peaked above 26 GB) and still leave the sign-off time to
+end in the session. It ran in the next one (below).
 
 .. image:: r17_top_routed.png
 
@@ -181,3 +182,50 @@ and then sign-off's own process, at 10.9 GB, beside an openroad at 8 GB);
 r15's ECO layout therefore has no full run. ``scripts/scan_shift.sh`` on
 r15's ECO netlist with r11's base slice passed: 2,304 bits through 9 chains
 of up to 5,915 flops, in 33 minutes.
+
+The top's ECO stage
+-------------------
+
+The stage's commands (``flow/common/eco.tcl`` through the flow's ``run``
+target as the variant ``eco``, then ``do-finish do-gds``) were run from a
+script in the r17 worktree (f252635), with ``TOP_WORK=build/flow_top_r17``
+and r11's base slice views and GDS, as ``make top-eco`` would run them; the
+Makefile's stage was not used because its content hash covers the top's
+config, whose new line would have rebuilt every stage from synthesis.
+
+The first attempt repaired the layout, then stopped in the third pass of
+its detailed route, 25 minutes in, at a pin that it had not touched:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_port\[3\].u_port.u_event_queue.g_entry\[1\].data_q\[56\]$_DFF_P_/SI does not have access point
+   [ERROR FLW-0986] detailed routing of the ECO stopped at pins without access point; add them to ECO_REROUTE_PINS: ...
+
+That pin went into the top's config as ``ECO_REROUTE_PINS`` (a8942db). The
+second attempt was stopped by its memory group (21 GB) in the router's
+second pass, at 20.1 GB of resident memory; the third, with 23 GB, ended:
+
+.. code-block:: text
+
+   [INFO FLW-0981] before the ECO:
+   worst slack max 26.14
+   worst slack min -4.35
+   [INFO RSZ-0034] Found 6 slew violations.
+   [INFO RSZ-0039] Resized 3 instances.
+   [INFO RSZ-0038] Inserted 4 buffers in 3 nets.
+   [INFO RSZ-0098] No setup violations found
+   [INFO RSZ-0046] Found 201 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 137 hold buffers.
+   [INFO FLW-0985] after repair, before routing (changed nets estimated):
+   worst slack max 26.14
+   worst slack min 5.00
+   [INFO FLW-0988] g_port[3].u_port.u_event_queue.g_entry[1].data_q[56]$_DFF_P_/SI: _02238_ is routed again
+   [INFO FLW-0983] 144 cells new or resized, 288 nets to route again
+   [INFO DRT-0199]   Number of violations = 291.
+   [INFO DRT-0199]   Number of violations = 17.
+   [INFO DRT-0199]   Number of violations = 26.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0267] cpu time = 03:27:54, elapsed time = 00:29:33, memory = 18471.97 (MB), peak = 20588.91 (MB)
+
+So naming the pin took the route past it, in four passes and 30 minutes at
+8 threads; the wire grew from 402,562 to about 402,700 um.
