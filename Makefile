@@ -77,7 +77,7 @@ TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOORPLAN_
             SLICE_LEF=$(SLICE_LEF) SLICE_LIB_SLOW=$(SLICE_LIB_SLOW) SLICE_LIB_FAST=$(SLICE_LIB_FAST) SLICE_GDS=$(SLICE_GDS)
 TOP_ECO := $(TOP_WORK)/results/asap7/vauxite_ob/eco
 
-.PHONY: synth slice slice-synth slice-gp slice-place slice-cts slice-route slice-final slice-eco slice-abstract
+.PHONY: synth slice slice-synth slice-gp slice-place slice-cts slice-route slice-final slice-eco slice-vt slice-abstract
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco place bench ci signoff early check-floorplan bumps clean
 
 # Synthesis of both levels
@@ -143,6 +143,18 @@ slice-eco: slice-final
 	  $(SLICE_ORFS) $(ECO_VT_RUN) ECO_SOURCE=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
 	  $(SLICE_ORFS) $(ECO_RUN) ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_vt_swap.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-finish do-gds)
+
+# The threshold swaps alone, finished as the flow variant 'vt': the base
+# layout's placement and wires with the swapped masters, for a sign-off of
+# what the swaps give without the repair (-D slice_variant=vt)
+SLICE_VT := $(SLICE_WORK)/results/asap7/book_slice/vt
+slice-vt: slice-final
+	$(call stage,$(SLICE_STAMPS)/vt,$(SLICE_STAMPS)/final flow/common/eco_vt.tcl flow/common/vt_swap.tcl $(SLICE_CONFIG),$(ECO_VT_RUN),\
+	  rm -rf $(SLICE_VT) $(SLICE_WORK)/logs/asap7/book_slice/vt $(SLICE_WORK)/reports/asap7/book_slice/vt && \
+	  mkdir -p $(SLICE_VT) && \
+	  $(SLICE_ORFS) $(ECO_VT_RUN) FLOW_VARIANT=vt ECO_SOURCE=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
+	  mv $(SLICE_VT)/5_0_vt_swap.odb $(SLICE_VT)/5_route.odb && cp $(SLICE_RESULTS)/5_route.sdc $(SLICE_VT)/5_route.sdc && \
+	  $(SLICE_ORFS) FLOW_VARIANT=vt do-finish do-gds)
 
 # Views are written one corner a session, because with several corners loaded
 # every view gets the slow corner's clock-to-output.

@@ -305,3 +305,82 @@ half an hour before the point where the earlier runs had stopped, because
 the top's detailed route (19.4 GB) could not run beside it and the top's
 sign-off had to end within the session (r17). Whether naming the pin ahead
 of routing takes the route past it is therefore not known.
+
+The ECO stage, a sixth time: threshold swaps first
+--------------------------------------------------
+
+The platform's three cell libraries draw every cell alike but for the
+threshold implant layers: a comparison of the three LEFs, with the
+``LVTN``/``RVTN``/``SLVTN`` and ``*P`` layer names made equal, found all
+212 cells identical in size, pins and obstructions. A cell moved to
+another threshold therefore keeps its place and every wire. r11's routed
+slice had 55,240 RVT, 33,657 LVT and 6,438 SLVT cells (6.8% SLVT, against
+the 28% that the requirements allow), and most cells on its failing paths
+were RVT or LVT.
+
+The stage now starts with ``flow/common/eco_vt.tcl`` (procedures in
+``flow/common/vt_swap.tcl``), in a session of its own: it reads the routed
+database with the flow's extraction for each corner, and in each round
+moves every cell on the worst path of each endpoint under +10 ps of setup
+slack one threshold faster (RVT to LVT, LVT to SLVT), except clock-network
+cells, macros, cells whose hold slack was under 15 ps at the round's start,
+and SLVT beyond 20% of the cells; then the drivers of slew misses. It
+writes ``5_0_vt_swap.odb``, from which ``eco.tcl`` goes on. Its lines on
+r11's base layout (ae57dad):
+
+.. code-block:: text
+
+   [INFO FLW-0965] before the threshold swaps:
+   worst slack max -78.05
+   worst slack min -15.46
+   tns max -57784.73
+   [INFO FLW-0962] threshold round 1: 2534 endpoints under 10.0 ps, worst -78.1 ps; 5644 cells swapped faster
+   [INFO FLW-0962] threshold round 2: 1109 endpoints under 10.0 ps, worst -45.8 ps; 1460 cells swapped faster
+   [INFO FLW-0962] threshold round 3: 747 endpoints under 10.0 ps, worst -43.0 ps; 159 cells swapped faster
+   ...
+   [INFO FLW-0962] threshold round 12: 452 endpoints under 10.0 ps, worst -42.5 ps; 18 cells swapped faster
+   [INFO FLW-0963] slew round 1: 4 drivers over the limit, 3 swapped faster
+   [INFO FLW-0960] after the threshold swaps: RVT 51006, LVT 34504, SLVT 9825 (10.3% of 95335 cells)
+   [INFO FLW-0966] after 6359 setup and 3 slew threshold swaps:
+   worst slack max -42.48
+   worst slack min -15.46
+   tns max -3733.00
+
+So the swaps alone took the worst setup slack from -78.1 to -42.5 ps and
+the total from -57.8 to -3.7 ns, in 16 minutes and with no wire changed;
+hold stayed at -15.5 ps. What they cannot mend is the worst path itself,
+already SLVT from end to end:
+
+.. code-block:: text
+
+   405.2  405.2   clock network delay (propagated)
+     0.0  405.2 ^ level_path/g_bank[6].bank/regfile/rclk (fakeregfile_128x64)
+   239.8  645.0 v level_path/g_bank[6].bank/regfile/rdata_out[23] (fakeregfile_128x64)
+    33.5  678.5 v level_path/_06496_/Y (AO22x2_ASAP7_75t_SL)
+   ...  seven XNOR2x2_ASAP7_75t_SL, the syndrome of the level word ...
+    45.4 1092.6 v level_path/_06942_/Y (NOR3x2_ASAP7_75t_SL)
+   ...  the cancel, buffered to every bit of the replay queue ...
+     0.1 1382.3 v pipeline/replay_op[1][90]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)
+   266.4 1377.4   clock network delay (propagated)
+   -42.5   slack (VIOLATED)
+
+The level word that S4 reads from a level bank is checked (SECDED
+syndrome, ``o_error`` in ``slice_level_path.sv``) and its error cancels the
+operation in the same cycle (``cancel`` in ``slice_pipeline.sv``), which
+selects the replay queue's next entries. On this tree the level bank is
+also clocked 139 ps after the replay queue's registers at SS. This path
+needs an RTL change (a registered syndrome, or a cancel one cycle later),
+or a clock tree that brings the banks' clock earlier, not repair.
+
+Two faults of the tools came up on the way, each mended in the stage:
+
+- With the swaps and the repair in one session, ``repair_design`` stopped
+  at ``EST-0104 inconsistent parasitics state``, and estimating and reading
+  the parasitics again did not clear it; the swaps now run in a session of
+  their own (ae57dad). After several thousand swaps, the timer's
+  incremental worst slack also read -556.6 ps where a new session read
+  -42.5 ps; the procedures now invalidate the delays after each round.
+- The repair's buffer removal stopped the setup repair after 100 moves at
+  ``GRT-0013`` (a net missing from the global router's structures when
+  merged with another), with the worst slack at -7.7 ps by then; the
+  stage now repairs without buffer removal (1e5e953).

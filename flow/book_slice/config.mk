@@ -155,7 +155,7 @@ export ECO_REROUTE_PINS = pipeline/s2_op[35]$$_DFFE_PP_/D
 # rounds, unless their hold slack is under 15 ps or SLVT would pass 20% of
 # the cells (the requirement allows 28%). On r11's routed slice this took the
 # worst setup slack from -78.1 to -42.5 ps and the failing endpoints from
-# 2,210 to 248 in 6,468 swaps, with no wire changed.
+# 2,210 to 284 (sign-off's figures) in 6,359 swaps, with no wire changed.
 export ECO_VT_SWAP = 1
 export ECO_VT_SETUP_MARGIN = 10
 export ECO_VT_HOLD_GUARD = 15

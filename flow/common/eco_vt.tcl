@@ -1,7 +1,7 @@
 # Threshold swaps on a routed level, ahead of the ECO's repair
 #
 # Run by the Makefile's slice ECO stage through the flow's 'run' target, as
-# the flow variant 'eco'. It reads the routed database (ECO_SOURCE) with the
+# the flow variant 'eco' (and by slice-vt as the variant 'vt'). It reads the routed database (ECO_SOURCE) with the
 # flow's extraction of it for each corner (ECO_SPEF) and the functional SDC,
 # moves the cells of paths under ECO_VT_SETUP_MARGIN of setup slack and the
 # drivers of slew misses to faster thresholds (vt_swap.tcl), and writes
