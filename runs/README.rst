@@ -203,14 +203,24 @@ reach that figure.
      - 
    * - r17
      - top, f252635, on r11's slice
-     - routed and signed off (base layout, SIGNOFF FAIL: slack, electrical); no ECO stage
-     - setup passes (sign-off)
+     - routed and signed off (base layout, SIGNOFF FAIL: slack, electrical); ECO stage routed, its layout signed off (SIGNOFF OPEN: 28 passed, levels and record open)
+     - +26.3 ps after the ECO stage (sign-off; setup passed before it too)
      - 
-     - -4.35 ps
+     - +4.7 ps after the ECO stage, -4.35 ps before
      - 0
-     - pass
+     - pass (333 of 1,665 windows, base and ECO layouts)
      - 
      - 
+   * - r18
+     - slice, r11's layout with the ECO stage's threshold swaps (ae57dad)
+     - signed off as the flow variant ``vt`` (``--only slack,electrical,clocks,lvs,routing,drc``: slack, electrical and clocks open; the full run was stopped by memory); the ECO stage's detailed route stopped by memory
+     - -42.5 ps (sign-off), -33.4 ps after the repair (flow's estimate, not routed)
+     - -3.73 ns
+     - -15.5 ps (sign-off), +8.0 ps after the repair (flow's estimate)
+     - 0
+     - pass (76 of 378 windows)
+     - 
+     - 95,335 (10.3% SLVT)
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
@@ -219,12 +229,13 @@ tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
 the floorplan trials r12 and r13), ``r14_slice_trial.rst``,
 ``r15_top_route.rst``, ``r16_slice_trial.rst``, ``r17_top.rst`` (with
-its analyses in ``r17/``).
+its analyses in ``r17/``); r18 is recorded in ``r11_slice.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
 ``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``,
-``r17_top_routed.png``.
+``r17_top_routed.png``, ``r17_top_eco.png`` (after its ECO stage). r18
+has no picture of its own: it keeps r11's placement and wires.
 
 The top's figures in r05 leave out the paths inside the slices (the slice
 is a macro there).

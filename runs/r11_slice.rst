@@ -306,8 +306,8 @@ the top's detailed route (19.4 GB) could not run beside it and the top's
 sign-off had to end within the session (r17). Whether naming the pin ahead
 of routing takes the route past it is therefore not known.
 
-The ECO stage, a sixth time: threshold swaps first
---------------------------------------------------
+The ECO stage, a sixth time: threshold swaps first (r18)
+--------------------------------------------------------
 
 The platform's three cell libraries draw every cell alike but for the
 threshold implant layers: a comparison of the three LEFs, with the
@@ -384,3 +384,71 @@ Two faults of the tools came up on the way, each mended in the stage:
   ``GRT-0013`` (a net missing from the global router's structures when
   merged with another), with the worst slack at -7.7 ps by then; the
   stage now repairs without buffer removal (1e5e953).
+
+From the swaps' database, the repair (1e5e953, without buffer removal)
+ended as follows, and the detailed route of its 343 nets began:
+
+.. code-block:: text
+
+   [INFO FLW-0981] before the ECO:
+   worst slack max -42.48
+   worst slack min -15.46
+   [INFO RSZ-0034] Found 14 slew violations.
+   [INFO RSZ-0038] Inserted 23 buffers in 14 nets.
+   [INFO RSZ-0094] Found 280 endpoints with setup violations.
+       final |       0 |     138 |        3 |      0 |    36 |    +0.0% |  -33.374 |    -1579.7 |    -1996.5 |    128 | pipeline/replay_op\[1\]\[90\]$_DFFE_PP_/D
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   [INFO RSZ-0046] Found 119 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 129 hold buffers.
+   [INFO FLW-0985] after repair, before routing (changed nets estimated):
+   worst slack max -33.37
+   worst slack min 8.03
+   [INFO FLW-0989] 2 ports buffered
+   [INFO FLW-0988] pipeline/s2_op[35]$_DFFE_PP_/D: pipeline/_04846_ is routed again
+   [INFO FLW-0983] 174 cells new or resized, 343 nets to route again
+
+Without buffer removal the repair stopped at -33.4 ps, where with it the
+run before had reached -7.7 ps at its 100th move before GRT-0013. The
+detailed route was then stopped by its memory group (24 GB) five minutes
+into its first pass, at 25.1 GB resident: the router holds the whole
+slice whatever the number of nets to route. The slice's ECO layout
+therefore still does not exist; the stage needs about 30 GB to itself.
+
+The threshold swaps alone were finished as the flow variant ``vt`` (what
+``make slice-vt`` now does: ``5_0_vt_swap.odb`` as ``5_route.odb`` with the
+base variant's SDC, then ``do-finish do-gds``) and signed off with ``-D
+slice_variant=vt``.
+
+Sign-off of r18 (the threshold swaps alone)
+-------------------------------------------
+
+``signoff run signoff/book_slice.toml -D slice_variant=vt``, from a
+checkout whose RTL matches r11's layout (14f29df, with the pending rows of
+this commit's parent). The full run (``-j 4``, in a memory group of 14 GB
+beside the top's sign-off) was stopped by that group after its placement
+check, sign-off's own process at 7.7 GB. A run of the checks that the
+swaps can change (``--only slack,electrical,clocks,lvs,routing,drc``, in a
+group of 20 GB) gave, shortened:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 253 s
+   OPEN  electrical   10 of 13 items passed, 856 s
+           fail slew/func/SS: 2 pins over; worst pipeline/_41395_/B 0.3243 ns (at most 0.32), pipeline/place26341/A 0.3242 ns (at most 0.32)
+           fail port_buffers: 1 ports meet logic with no buffer or pad between: scan_out[1]
+   OPEN  slack        33 of 36 items passed, 858 s
+           fail setup/func/SS: -0.042476 ns (at least 0), level_path/g_bank[6].bank/regfile/rdata_out[23] to
+           pipeline/replay_op[1][90]$_DFFE_PP_/D; 284 of 19637 endpoints miss, by 3.733 ns in all
+           fail hold/func/FF: -0.015461 ns (at least 0), pipeline/s6_code[70]$_DFFE_PP_/QN to
+           pipeline/s6_code[50]$_DFFE_PP_/SI; 26 of 19637 endpoints miss, by 0.1061 ns in all
+   PASS  routing      6 of 6 items passed, 1176 s
+   OPEN  clocks       8 of 10 items passed, 1538 s
+           fail slew/func/TT: 67.473 ps (at most 60), pipeline/s6_code[50]$_DFFE_PP_/CLK; 1 of 9097 pins over
+   PASS  drc          3 of 3 items passed, 2482 s
+           note: the deck ran on 76 of the die's 378 windows; --seed draws others
+
+Sign-off's setup figure equals the flow's to the tenth of a picosecond,
+and DRC and LVS pass with the swapped cells.
+Slew misses fell from 12 pins (332 ps) to 2 (324 ps); hold and the one
+clock-slew miss are as before, since no swap touched the clock network or
+a cell under 15 ps of hold slack.

@@ -229,3 +229,58 @@ second pass, at 20.1 GB of resident memory; the third, with 23 GB, ended:
 
 So naming the pin took the route past it, in four passes and 30 minutes at
 8 threads; the wire grew from 402,562 to about 402,700 um.
+
+Sign-off of the top's ECO layout
+--------------------------------
+
+``signoff run signoff/vauxite_ob.toml -D
+slice_views=build/flow_slice/results/asap7/book_slice/base -D
+top_variant=eco -D top_work=build/flow_top_r17``, from the r17 worktree
+with the pending rows for the top's slack and electrical taken out. The
+first run (``-j 4``, in a memory group of 21 GB) was stopped by that
+group 23 minutes in, sign-off's own process at 11.5 GB, after these lines:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 1035 s
+   PASS  slack        30 of 30 items passed, 1042 s
+           note: timed by the project's Liberty views as given, not flat: book_slice
+   PASS  corners      11 of 11 items passed, 1042 s
+   PASS  bench        15 of 15 items passed, 1096 s
+   PASS  coverage     3 of 3 items passed, 1134 s
+   PASS  power        4 of 4 items passed, 1308 s
+
+Its timing facts (``timing/MODE/CORNER/sta.tsv``): worst setup slack +26.3
+ps at SS (func), worst hold +4.7 ps at FF; TT +294.9 and +8.7 ps. So the
+ECO stage mended the 12 hold misses (-4.35 ps) and the 6 slew misses
+(353.4 ps) of the base layout. The second, full run is below.
+
+The second run (``-j 6``, in a memory group of 31 GB) ended, shortened:
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 386 s
+   PASS  routing      6 of 6 items passed, 1369 s
+   PASS  ir           2 of 2 items passed, 1628 s
+   PASS  gatesim      22 of 22 items passed, 1630 s
+   PASS  lvs          7 of 7 items passed, 1770 s
+   PASS  mutants      2 of 2 items passed, 3627 s
+   PASS  drc          3 of 3 items passed, 6473 s
+           note: the deck ran on 333 of the die's 1665 windows; --seed draws others
+   OPEN  levels       0 of 1 items passed, 0 s
+   PASS  goals        5 of 5 items passed, 0 s
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN vauxite_ob (not signed off): 28 passed; open: levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Static drop 1.45% on VDD and 1.75% on VSS, as on the base layout. The
+top now misses only what waits for the slice: levels (the slice has no
+passing run) and record.
+
+Flat checks on r17's ECO layout with r18's slice (flat timing and the
+clock tree, as ``scripts/flat_checks.sh final`` runs them, with
+``CHECK_WORK=build/checks_r17eco``; scan shift was not run on these
+netlists): setup -42.5 ps at SS in func (inside the slices), hold -15.5 ps
+at FF (inside the slices), +10.3 ps or more on every slice output into the
+spine at FF, three paths from top input ports (``ev_data[1]``,
+``scan_in[2]``, ``ev_data[33]``) at -5.1, -2.8 and -1.0 ps of hold at SS in
+shift, skew 249.3 ps and insertion 742.3 ps; SLVT share 9.3%.

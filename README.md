@@ -21,55 +21,58 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Not signed off.** The latest runs are r11 for the slice
-(`runs/r11_slice.rst`, RTL of f993fc2, flow of 013e46e) and r17 for the top
-(`runs/r17_top.rst`, flow of f252635), built on the views of r11's routed
-slice. The slice's full `signoff run` passes 24 checks, DRC, LVS, IR drop
-and gatesim among them, and leaves slack, clocks and electrical open. Its
-ECO stage, which should repair these, stopped twice in its detailed route
-at DRT-1231 on a pin that it did not touch; the stage now routes that pin's
-net again from the start (b622f89), and a run with it was stopped in its
-second pass to free memory for the top, so no ECO layout of r11 exists.
-The top's full `signoff run` of r17, before its ECO stage, ended at SIGNOFF
-FAIL with 25 checks passed, DRC, LVS and IR drop among them; it failed
-slack and electrical, left levels and record open, and failed ir only for
-the pending row that its pass made stale (removed since). r17
-widened the grid's M8 and M9 straps and put them at a ninth of the bump
-pitch, which took the drop from 2.97% to 1.75% (VSS) and 2.83% to 1.45%
-(VDD) against 2.0%, and derated the slice's arcs early, since flat timing
-read every slice output's hold 10.1 to 17.7 ps worse than the views did.
-None of these figures was made by one `make signoff`: the top was built
-with the slice's base views passed on make's command line. The current RTL
-(8333ac1) moves the stash relocation check into S3 and shortens the own
-array's paths; no layout of it exists. Its trial r16
-(`runs/r16_slice_trial.rst`), with a further pipeline change that is not on
-main, reached -46.3 ps after the global-route repair, against -108.5 ps for
-r14 and -31.4 ps for r11.
+**Not signed off.** The latest runs are r18 for the slice (r11's routed
+layout, RTL of f993fc2 and flow of 013e46e, with the ECO stage's threshold
+swaps of ae57dad; `runs/r11_slice.rst`) and r17 for the top
+(`runs/r17_top.rst`, flow of f252635, then its ECO stage), built on the
+views of r11's routed slice. None of these figures was made by one `make signoff`: each level's
+stages were run on their own, with the slice's base views passed on
+make's command line, and the ECO stages from scripts with the stages'
+commands.
 
-Open at the slice (r11's routed layout, full run): setup -78.1 ps at SS
-(2,210 endpoints), hold -15.5 ps at FF (26 endpoints), 12 slew misses up to
-332 ps, one port (`scan_out[1]`) without a buffer (the flow now buffers
-every scan port, fca9f56, but no layout with it has been signed off), and
-clock slew 67.5 ps at TT on one pin. Port skew passes, and IR drop is 0.83%
-on VDD and 0.66% on VSS against 1.0%. Open at the top (r17, routed, before
-its ECO stage, which was not run on r17): hold -4.35 ps at FF on 12
-endpoints of the APB bridge, and 6 pins over the slew limit (353.4 ps);
-setup, clocks, gatesim, DRC (333 windows), LVS, IR, power and mutants
-pass. On r15, the top's ECO
-stage took hold to +4.2 ps and slew to no miss. The top's level check
-cannot pass while the slice's run does not. Across both levels (r17 on
-r11), flat timing is -76.9 ps setup at SS (inside the slices); hold is
--15.5 ps at FF inside the slices, every slice output into the spine now
-holds +7.5 ps or more at FF (r15: -11.0 ps), and paths from the top's
-`scan_in[1]` port miss by up to 23.7 ps (SS, shift), which flat timing
-alone reads, since it takes the ports' budgets from the mean arrival over
-the slices' registers too. The clock tree misses its skew and insertion
-targets, at 249.3 ps and 742.3 ps at SS; the slices' registers span 449.8
-to 573.8 ps and the spine's 500.6 to 699.2 ps, so these targets need a
-different tree, not repair. Each open item has its figure in
-`signoff/pending`, and the RTL is not frozen. `make ci` passed 7 of 7 steps
-in a clean clone of 0d89268 with an empty HOME (2,466 s, on a loaded
-machine); the commits after it change only docs, runs/ and `signoff/pending`.
+The slice: the ECO stage now starts by moving the cells of failing setup
+paths to faster thresholds, which the platform draws with the same outline
+and pins, so that no wire changes (`flow/common/eco_vt.tcl`). On r11's
+routed layout this took setup from -78.1 to -42.5 ps at SS (2,210 to 284
+endpoints, TNS -57.8 to -3.7 ns) with SLVT at 10.3% of the slice's cells.
+Sign-off of that layout (r18, `make slice-vt`, `-D slice_variant=vt`)
+reads setup -42.5 ps, hold -15.5 ps at FF (26 endpoints), 2 slew misses up
+to 324 ps, `scan_out[1]` without a buffer and one clock pin at 67.5 ps
+against 60 ps at TT; LVS, routing and DRC (76 of 378 windows) pass. Its full run was
+stopped by its memory group, so r18 has no verdict. The worst path left is SLVT from end to end: the level word read
+in S4 is checked (SECDED) and its error cancels the operation in the same
+cycle, which selects the replay queue's next entries; it needs an RTL
+change or an earlier clock at the level banks. The stage's repair after
+the swaps estimated -33.4 ps and +8.0 ps, but its detailed route needs
+about 30 GB and was stopped at 24 GB, so r11 has no ECO layout. The
+current RTL (8333ac1) moves the stash relocation check into S3 and
+shortens the own array's paths; no layout of it exists, and its trial r16
+(`runs/r16_slice_trial.rst`) does not touch the level check.
+
+The top: r17's ECO stage routed its 137 hold buffers and 7 slew repairs
+clean once the net of the pin where the router had stopped (DRT-1231) was
+routed again. Sign-off of its ECO layout passes slack (+26.3 ps setup at
+SS, +4.7 ps hold at FF) and electrical. Its full `signoff run` ended at
+SIGNOFF OPEN with 28 checks passed, DRC (333 of 1,665 windows), LVS, IR
+(1.45% VDD, 1.75% VSS), gatesim and mutants among them, and only levels
+and record open. The top's level check cannot
+pass while the slice's run does not.
+
+Across both levels (r17's ECO layout on r18's slice), flat timing is
+-42.5 ps setup at SS (inside the slices, as in the slice alone; r17 on
+r11's base: -76.9 ps); hold is -15.5 ps at FF inside the slices, every
+slice output into the spine holds +10.3 ps or more at FF, and three paths
+from the top's input ports (`ev_data[1]`, `scan_in[2]`, `ev_data[33]`) miss
+hold by up to 5.1 ps at SS in shift (r17 base: up to 23.7 ps from
+`scan_in[1]`), which flat timing alone reads, since it takes the ports'
+budgets from the mean arrival over the slices' registers too. The clock
+tree misses its skew and insertion targets, at 249.3 ps and 742.3 ps at
+SS; the slices' registers span 449.8 to 573.8 ps and the spine's 500.6 to
+699.1 ps, so these targets need a different tree, not repair. Each open item has its figure in `signoff/pending`, and the RTL is
+not frozen. `make ci` passed 7 of 7 steps in a clean clone of ae57dad with
+an empty HOME (2,756 s); the commits after it change only the Makefile's
+`slice-vt` and ECO targets, the slice config's comments, docs, runs/ and
+`signoff/pending`.
 
 ## Targets and results
 
@@ -81,14 +84,14 @@ machine); the commits after it change only docs, runs/ and `signoff/pending`.
 | coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.7% | `signoff run --only lock,design,bench,coverage,mutants`, commit 79bba10 (and 52a915e, the same figures on the RTL before it) |
 | mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run, and 8333ac1 and r17's full run (the same counts, another top draw); survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
-| slice setup and hold, extracted, SS and FF | no negative slack | setup -78.1 ps at SS, hold -15.5 ps at FF (r10: -226 ps, -36.3 ps) | r11, full `signoff run` of the routed layout before its ECO, flow of 013e46e |
-| top setup and hold, extracted, slices as views | no negative slack | r17 before its ECO stage: setup passes at every corner, hold -4.35 ps at FF on 12 endpoints (the slice arcs now derated early to 0.86); r15 after its ECO stage: setup +17.1 ps at SS, hold +4.2 ps at FF (without that derate) | r17 on r11's slice views, full `signoff run`; r15, `signoff run --only slack,electrical,clocks` of the ECO's layout |
-| flat timing across both levels, extracted | no negative slack | setup -76.9 ps (SS, inside the slices); hold -15.5 ps (FF, inside the slices), +7.5 ps or more on slice outputs into the spine (r15: -11.0 ps), -23.7 ps (SS, shift), -19.1 ps (FF, shift) and -15.0 ps (SS, func) from the top's `scan_in[1]` port, against port budgets taken from the mean arrival over both levels (r10: -226.1, -37.3 and -36.3 ps) | r17 on r11, `scripts/flat_checks.sh final` |
-| clock skew across both levels | at most 100 ps | 249.3 ps at SS (r15: 247.5 ps, r10: 292.1 ps) | r17 on r11, `scripts/clock_tree.tcl` |
-| insertion delay across both levels | at most 595 ps | 742.3 ps at SS (r15: 739.1 ps, r10: 863.8 ps), at the spine's APB bridge registers | same run |
-| SLVT share | at most 28% | 6.1% of both levels' cells (r10: 7.7%) | r17 on r11, `scripts/flat_checks.sh final` (`scripts/vt_share.py`) |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.83% VDD and 0.66% VSS; top 1.45% VDD and 1.75% VSS with the bump sources, each slice at 100.7 mW (r15, on the grid before: 2.83% and 2.97%) | r11 and r17, full `signoff run` at each level |
-| DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: DRC (333 of the 1,665 windows, the tool's draw) and LVS pass on r17's routed layout | slice r11; top r17 |
+| slice setup and hold, extracted, SS and FF | no negative slack | setup -42.5 ps at SS (284 endpoints), hold -15.5 ps at FF, after the ECO stage's threshold swaps on r11's wires; r11 before them: -78.1 ps and -15.5 ps (r10: -226 ps, -36.3 ps) | r11 with the swaps of ae57dad (flow variant `vt`), `signoff run -D slice_variant=vt`; r11, full `signoff run` of the routed layout, flow of 013e46e |
+| top setup and hold, extracted, slices as views | no negative slack | r17 after its ECO stage: setup +26.3 ps at SS, hold +4.7 ps at FF (the slice arcs derated early to 0.86); before it: hold -4.35 ps at FF on 12 endpoints | r17 on r11's base slice views, `signoff run` of the ECO layout and full run of the base layout |
+| flat timing across both levels, extracted | no negative slack | setup -42.5 ps (SS, inside the slices; r17 on r11's base: -76.9 ps); hold -15.5 ps (FF, inside the slices), +10.3 ps or more on slice outputs into the spine, -5.1 ps (SS, shift) from the top's `ev_data[1]` port, against port budgets taken from the mean arrival over both levels (r17 on r11's base: -23.7 ps from `scan_in[1]`) | r17's ECO layout on r18's slice, `scripts/flat_timing.tcl` and `scripts/clock_tree.tcl` as `scripts/flat_checks.sh final` runs them |
+| clock skew across both levels | at most 100 ps | 249.3 ps at SS (r15: 247.5 ps, r10: 292.1 ps) | r17's ECO layout on r18, `scripts/clock_tree.tcl` (r17 on r11 the same) |
+| insertion delay across both levels | at most 595 ps | 742.3 ps at SS (r15: 739.1 ps, r10: 863.8 ps), at the spine's APB bridge registers | r17's ECO layout on r18 (r17 on r11 the same) |
+| SLVT share | at most 28% | 9.3% of both levels' cells with the slice's threshold swaps (r17 before them: 6.1%; r10: 7.7%) | r17's ECO layout with r11's `vt` slice, `scripts/vt_share.py` |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.83% VDD and 0.66% VSS; top 1.45% VDD and 1.75% VSS with the bump sources, each slice at 100.7 mW (r15, on the grid before: 2.83% and 2.97%) | r11 and r17 (base and ECO layouts), full `signoff run` at each level |
+| DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: DRC (333 of the 1,665 windows, the tool's draw) and LVS pass on r17's routed layout and on its ECO layout; r18's slice (threshold swaps): DRC (76 windows) and LVS pass | slice r11 and r18; top r17, base and ECO layouts |
 | routing | no violation | both levels routed with no violation | r11 and r17 (the `routing` check of each full run) |
 | scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 5,915 flops (routed netlists) | r17's routed top on r11's slice, `scripts/flat_checks.sh final` (`scripts/scan_shift.sh`, 29 min); r15's ECO netlist the same |
 | slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries; 83,883 synthesised and 96,112 placed (with taps and fill) in r10 | r03, r10 |
@@ -127,12 +130,20 @@ both levels. The last line counts the steps that passed and failed.
 slice to GDS, runs its ECO stage and writes its abstract (LEF and a Liberty
 view per corner, each in a session of its own); `make top` then builds the
 top to GDS with the slice's GDS merged in, and runs its own ECO stage. The
-ECO stage (`flow/common/eco.tcl`) reads the routed layout with the flow's
-extraction of it for each corner, repairs slew, capacitance, setup and hold,
-legalises only the new and resized cells, routes the changed nets again and
-writes the final layout as the flow variant `eco`
+slice's ECO stage first moves the cells of paths under 10 ps of setup slack
+to faster thresholds (`flow/common/eco_vt.tcl`, in a session of its own);
+the platform draws the three thresholds with the same outline and pins, so
+no wire changes. At both levels the ECO stage (`flow/common/eco.tcl`) then
+reads the routed layout with the flow's extraction of it for each corner,
+repairs slew, capacitance, setup and hold, legalises only the new and
+resized cells, routes the changed nets again (and the nets of the pins
+that a level's `ECO_REROUTE_PINS` names, where the router stopped at
+DRT-1231 before) and writes the final layout as the flow variant `eco`
 (`build/flow_*/results/asap7/*/eco/`), which is the layout signed off and
-abstracted. `make signoff` does both and runs the sign-off
+abstracted. Its detailed route holds the whole level: about 20 GB at the
+top and more than 25 GB at the slice. `make slice-vt` finishes the
+threshold swaps alone as the variant `vt`, for sign-off with `-D
+slice_variant=vt`. `make signoff` does both and runs the sign-off
 command at both levels, then the project's own checks
 (`scripts/flat_checks.sh final`: flat timing, budgets, clock tree, SLVT
 share, scan shift) and the four-state simulation; it fails if any of them
