@@ -71,7 +71,7 @@ SS; the slices' registers span 449.8 to 573.8 ps and the spine's 500.6 to
 699.1 ps, so these targets need a different tree, not repair. Each open item has its figure in `signoff/pending`, and the RTL is
 not frozen. `make ci` passed 7 of 7 steps in a clean clone of ae57dad with
 an empty HOME (2,756 s); the commits after it change only the Makefile's
-`slice-vt` and ECO targets, the slice config's comments, docs, runs/ and
+`slice-vt` and ECO targets, comments in the slice config and `eco_vt.tcl`, docs, runs/ and
 `signoff/pending`.
 
 ## Targets and results
