@@ -291,6 +291,9 @@ module slice_pipeline
   // S1: issue
 
   // Replay queue
+  // replay_op and replay_idx are the queue as the issue stage sees it. They
+  // are formed one edge after a cancel from registers that need no cancel:
+  // see the queue's registers below.
   op_t                  replay_op [2];
   logic [WAYS-1:0][7:0] replay_idx [2];
   logic [1:0]           replay_count;
@@ -1402,15 +1405,53 @@ module slice_pipeline
     end
   end
 
+  // The queue loads on a cancel and shifts on a replay, the cancel first.
+  // The level check makes the cancel late in the cycle, and a cancel that
+  // selected every bit of both entries set the slice's worst path (the
+  // level word's SECDED check into the queue's data). So the queue is kept
+  // in two pairs of registers: the candidate pair (replay_cand_*) loads what
+  // a cancel would load on every edge and needs no cancel, the held pair
+  // (replay_held_*) takes the shift or holds, and replay_cancel_q, the
+  // cancel one edge late, chooses between them. replay_op and replay_idx
+  // are on every cycle what the queue would hold if loaded by the cancel
+  // itself:
+  //   after a cancel:  candidate = {s4_op, younger_replays ? s2_op : replay_op[0]}
+  //   otherwise:       held = take_replay ? {replay_op[1], replay_op[1]} : replay_op
+  // Only replay_cancel_q and replay_count take the cancel.
+  op_t                  replay_cand_op [2];
+  logic [WAYS-1:0][7:0] replay_cand_idx [2];
+  op_t                  replay_held_op [2];
+  logic [WAYS-1:0][7:0] replay_held_idx [2];
+  logic                 replay_cancel_q;
+
   always_ff @(posedge clk) begin
-    if (cancel) begin
-      replay_op[0] <= s4_op;
-      replay_op[1] <= younger_replays ? s2_op : replay_op[0];
-      replay_idx[0] <= s4_idx;
-      replay_idx[1] <= younger_replays ? s2_idx : replay_idx[0];
-    end else if (take_replay) begin
-      replay_op[0] <= replay_op[1];
-      replay_idx[0] <= replay_idx[1];
+    if (rst) begin
+      replay_cancel_q <= 1'b0;
+    end else begin
+      replay_cancel_q <= cancel;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    replay_cand_op[0] <= s4_op;
+    replay_cand_op[1] <= younger_replays ? s2_op : replay_op[0];
+    replay_cand_idx[0] <= s4_idx;
+    replay_cand_idx[1] <= younger_replays ? s2_idx : replay_idx[0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (replay_cancel_q || take_replay) begin
+      replay_held_op[0] <= take_replay ? replay_op[1] : replay_op[0];
+      replay_held_op[1] <= replay_op[1];
+      replay_held_idx[0] <= take_replay ? replay_idx[1] : replay_idx[0];
+      replay_held_idx[1] <= replay_idx[1];
+    end
+  end
+
+  always_comb begin
+    for (int e = 0; e < 2; e++) begin
+      replay_op[e] = replay_cancel_q ? replay_cand_op[e] : replay_held_op[e];
+      replay_idx[e] = replay_cancel_q ? replay_cand_idx[e] : replay_held_idx[e];
     end
   end
 

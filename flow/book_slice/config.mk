@@ -58,13 +58,13 @@ export ADDER_MAP_FILE =
 export CLOCK_GATE_CELL = ICGx1_ASAP7_75t_R
 export CLOCK_GATE_MIN_FLOPS = 8
 # Registers whose enable comes late in the cycle stay ungated: the stash
-# slots and the replay queue (written on a level check's result), the issue
+# slots and the replay queue's held entries (shifted on the issue decision), the issue
 # stage (advanced by the hazard checks), the table counters, the own entries'
 # level keys (written on a join's result) and the event buffer (written from
 # the port). With gates, their enable checks missed by up to 167 ps after the
 # slice's clock tree (runs/r06_slice_clock_tree.rst, runs/r07_slice_route.rst).
-export CLOCK_GATE_EXCLUDE = slice_pipeline*/stash_word* slice_pipeline*/replay_op* \
-  slice_pipeline*/replay_head* slice_pipeline*/replay_idx* slice_pipeline*/s2_* \
+export CLOCK_GATE_EXCLUDE = slice_pipeline*/stash_word* slice_pipeline*/replay_held_* \
+  slice_pipeline*/s2_* \
   slice_pipeline*/n_tick* slice_pipeline*/n_bank* slice_pipeline*/table_count* \
   own_array*/entry_tick* own_array*/entry_gen* own_array*/entry_outside* \
   book_slice/event_buffer.entry*
