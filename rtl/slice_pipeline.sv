@@ -290,10 +290,7 @@ module slice_pipeline
 
   // S1: issue
 
-  // Replay queue
-  // replay_op and replay_idx are the queue as the issue stage sees it. They
-  // are formed one edge after a cancel from registers that need no cancel:
-  // see the queue's registers below.
+  // Replay queue, as the issue stage sees it
   op_t                  replay_op [2];
   logic [WAYS-1:0][7:0] replay_idx [2];
   logic [1:0]           replay_count;
@@ -1405,19 +1402,10 @@ module slice_pipeline
     end
   end
 
-  // The queue loads on a cancel and shifts on a replay, the cancel first.
-  // The level check makes the cancel late in the cycle, and a cancel that
-  // selected every bit of both entries set the slice's worst path (the
-  // level word's SECDED check into the queue's data). So the queue is kept
-  // in two pairs of registers: the candidate pair (replay_cand_*) loads what
-  // a cancel would load on every edge and needs no cancel, the held pair
-  // (replay_held_*) takes the shift or holds, and replay_cancel_q, the
-  // cancel one edge late, chooses between them. replay_op and replay_idx
-  // are on every cycle what the queue would hold if loaded by the cancel
-  // itself:
-  //   after a cancel:  candidate = {s4_op, younger_replays ? s2_op : replay_op[0]}
-  //   otherwise:       held = take_replay ? {replay_op[1], replay_op[1]} : replay_op
-  // Only replay_cancel_q and replay_count take the cancel.
+  // The cancel comes late, behind the level word's check, so we keep it off
+  // the queue's data bits. The candidate pair loads what a cancel would load
+  // on every edge, the held pair shifts or holds, and the cancel one edge
+  // later picks between them.
   op_t                  replay_cand_op [2];
   logic [WAYS-1:0][7:0] replay_cand_idx [2];
   op_t                  replay_held_op [2];
