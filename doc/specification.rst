@@ -749,7 +749,8 @@ own rules. Its runs are:
        words, and in a word of another instrument
    * - ``test=resets``
      - each reset alone in mid-traffic, with an access in the first cycle
-       after it ends
+       after it ends, and two releases cancelled during the table walk that
+       wait in the replay queue until it ends
    * - ``test=capacity``
      - 768 resting orders with churn, stash overflow, ``ADD_OVERFLOW`` and
        stale

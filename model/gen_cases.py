@@ -1246,7 +1246,62 @@ def case_resets():
     random_traffic(case, 40, list(range(8, 15)))
     case.wait_idle()
     case.counters()
+
+    # Two replays held by the walk
+    case.command(CMD_CORE_RESET, 0, 6, junk)
+    case.block = vm.Block(own_entries)
+    walk_backlog(case)
+    case.command(CMD_WAIT_READY)
+    case.wait_idle()
+    case.counters()
     case.write()
+
+
+def walk_backlog(case):
+    """Notifies at one per cycle during the table walk. Slices 1 to 3 keep the
+    merge busy, so slice 0's queue-position queue in the spine fills, and a
+    release of slice 0 that then finds an update pending is cancelled. Its
+    replay waits for the walk to end while later notifies still issue. We send
+    two such releases two slots apart, each followed by an empty slot, so that
+    the second is cancelled while the first is still queued, and the queue
+    must keep the first behind it.
+
+    We found these counts by trying patterns against the RTL. They depend on
+    the merge's arbitration and on the slot phase that the reset leaves (the
+    first notify goes four cycles after it), and a change in either can let
+    both releases through without the run noticing."""
+    instruments = [1, 9, 17, 25]
+    handles = [[] for _ in range(vm.SLICES)]
+    gap = 4
+
+    def send(slice_index, action):
+        nonlocal gap
+        if action == "idle":
+            gap += 1
+            return
+        if action == "turn":
+            action = "register" if len(handles[slice_index]) < 12 else "release"
+        if action == "register":
+            handle = case.handle()
+            case.register(instruments[slice_index], case.order_id(), handle, gap=gap)
+            handles[slice_index].append(handle)
+        else:
+            case.release(instruments[slice_index], handles[slice_index].pop(0), gap=gap)
+        gap = 0
+
+    # Slice 1 stores half of a flood of sixteen
+    steps = [(1, "register")] * 16
+
+    # Slice 0 every two cycles, slices 1 to 3 between
+    feed = [(0, "register"), (1, "release"), (0, "register"), (2, "turn")]
+    steady = [(0, "release"), (2, "turn"), (0, "register"), (3, "turn")]
+    slice_one = [(1, "release"), (2, "turn"), (1, "register"), (3, "turn")]
+    steps += feed + steady * 6 + slice_one + steady * 4 + feed * 2
+
+    # The two releases
+    steps += [(0, "release"), (2, "turn"), (0, "idle"), (3, "turn")] * 2
+    for slice_index, action in steps:
+        send(slice_index, action)
 
 
 def case_capacity():
