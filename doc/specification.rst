@@ -749,8 +749,10 @@ own rules. Its runs are:
        words, and in a word of another instrument
    * - ``test=resets``
      - each reset alone in mid-traffic, with an access in the first cycle
-       after it ends, and two releases cancelled during the table walk that
-       wait in the replay queue until it ends
+       after it ends, two releases cancelled during the table walk that
+       wait in the replay queue until it ends, and three operations held
+       there in order with every own entry taken, ahead of a register that
+       needs the entry freed by the first
    * - ``test=capacity``
      - 768 resting orders with churn, stash overflow, ``ADD_OVERFLOW`` and
        stale

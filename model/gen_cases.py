@@ -1254,7 +1254,37 @@ def case_resets():
     case.command(CMD_WAIT_READY)
     case.wait_idle()
     case.counters()
+
+    # Three replays held by the walk, with no entry free
+    case.command(CMD_CORE_RESET, 0, 6, junk)
+    case.block = vm.Block(own_entries)
+    walk_full_entries(case)
+    case.command(CMD_WAIT_READY)
+    case.wait_idle()
+    case.counters([0])
     case.write()
+
+
+def walk_notifies(case, steps):
+    """Sends (slice, action) steps as notifies at one per cycle, the first four
+    cycles after a core reset ends. An idle step leaves one cycle empty, and a
+    turn registers until the slice holds twelve entries and then releases."""
+    instruments = [1, 9, 17, 25]
+    handles = [[] for _ in range(vm.SLICES)]
+    gap = 4
+    for slice_index, action in steps:
+        if action == "idle":
+            gap += 1
+            continue
+        if action == "turn":
+            action = "register" if len(handles[slice_index]) < 12 else "release"
+        if action == "register":
+            handle = case.handle()
+            case.register(instruments[slice_index], case.order_id(), handle, gap=gap)
+            handles[slice_index].append(handle)
+        else:
+            case.release(instruments[slice_index], handles[slice_index].pop(0), gap=gap)
+        gap = 0
 
 
 def walk_backlog(case):
@@ -1270,24 +1300,6 @@ def walk_backlog(case):
     the merge's arbitration and on the slot phase that the reset leaves (the
     first notify goes four cycles after it), and a change in either can let
     both releases through without the run noticing."""
-    instruments = [1, 9, 17, 25]
-    handles = [[] for _ in range(vm.SLICES)]
-    gap = 4
-
-    def send(slice_index, action):
-        nonlocal gap
-        if action == "idle":
-            gap += 1
-            return
-        if action == "turn":
-            action = "register" if len(handles[slice_index]) < 12 else "release"
-        if action == "register":
-            handle = case.handle()
-            case.register(instruments[slice_index], case.order_id(), handle, gap=gap)
-            handles[slice_index].append(handle)
-        else:
-            case.release(instruments[slice_index], handles[slice_index].pop(0), gap=gap)
-        gap = 0
 
     # Slice 1 stores half of a flood of sixteen
     steps = [(1, "register")] * 16
@@ -1300,8 +1312,44 @@ def walk_backlog(case):
 
     # The two releases
     steps += [(0, "release"), (2, "turn"), (0, "idle"), (3, "turn")] * 2
-    for slice_index, action in steps:
-        send(slice_index, action)
+    walk_notifies(case, steps)
+
+
+def walk_full_entries(case):
+    """The pattern of walk_backlog, with slice 0 registering instead of
+    releasing in some of its steady groups, so that all its own entries are
+    taken when the first release (A) is cancelled. After one empty slot comes
+    a second release (B) with a register (C) right behind it, so B is
+    cancelled with C in S2 while A is still queued. The queue must then hold
+    A, B and C in that order. A last register (R) follows C.
+
+    The model frees A and B before it takes C and R, so it accepts both. Any
+    notify that issues during the walk ahead of a waiting replay breaks that
+    order, and R is then refused for want of an entry. Only three notifies of
+    slice 0 follow A, so its notify queue cannot overflow even if they all
+    wait for the walk.
+
+    The counts were found against the RTL with 16 entries, as in
+    walk_backlog, and depend on the same arbitration and slot phase."""
+    steps = [(1, "register")] * 16
+
+    # Slice 0 fills its entries
+    feed = [(0, "register"), (1, "release"), (0, "register"), (2, "turn")]
+    fill = [(0, "register"), (2, "turn"), (0, "register"), (3, "turn")]
+    steady = [(0, "release"), (2, "turn"), (0, "register"), (3, "turn")]
+    slice_one = [(1, "release"), (2, "turn"), (1, "register"), (3, "turn")]
+    spare = case.block.own_entries - 6
+    steps += feed + fill * (spare // 2) + [(0, "register"), (2, "turn")] * (spare % 2)
+    steps += steady + slice_one + steady * 4 + feed * 2
+
+    # A, an empty slot, then B, C and R
+    steps += [(0, "release"), (2, "turn"), (0, "idle"), (3, "turn")]
+    steps += [(0, "release"), (2, "turn"), (0, "register"), (3, "turn"), (0, "register"), (2, "turn")]
+    walk_notifies(case, steps)
+
+    # Full before A, and nothing refused
+    slice_zero = case.block.slices[0]
+    assert len(slice_zero.entries) == slice_zero.own_entries and slice_zero.counters["own_full"] == 0
 
 
 def case_capacity():
