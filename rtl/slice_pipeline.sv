@@ -442,8 +442,14 @@ module slice_pipeline
     take_event = 1'b0;
     take_relocate = 1'b0;
     take_scrub = 1'b0;
+    // Only notifies issue during the walk, so only notifies wait for replay
+    // then, and they go ahead of newer ones to keep the order.
     if (slot && !own_busy && walking) begin
-      take_notify = nt_valid;
+      if (replay_count != 2'd0) begin
+        take_replay = 1'b1;
+      end else begin
+        take_notify = nt_valid;
+      end
     end else if (can_issue) begin
       if (replay_count != 2'd0) begin
         take_replay = 1'b1;
