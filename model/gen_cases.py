@@ -1290,16 +1290,16 @@ def walk_notifies(case, steps):
 def walk_backlog(case):
     """Notifies at one per cycle during the table walk. Slices 1 to 3 keep the
     merge busy, so slice 0's queue-position queue in the spine fills, and a
-    release of slice 0 that then finds an update pending is cancelled. Its
-    replay waits for the walk to end while later notifies still issue. We send
-    two such releases two slots apart, each followed by an empty slot, so that
-    the second is cancelled while the first is still queued, and the queue
-    must keep the first behind it.
+    release of slice 0 that then finds an update pending is cancelled. We send
+    two such releases two slots apart, each followed by an empty slot. While
+    replays waited for the end of the walk, the second was cancelled with the
+    first still queued and S2 empty. Replays now go ahead of new notifies in
+    the walk, so the first replays before the second issues, and the run
+    checks that both close in order.
 
     We found these counts by trying patterns against the RTL. They depend on
     the merge's arbitration and on the slot phase that the reset leaves (the
-    first notify goes four cycles after it), and a change in either can let
-    both releases through without the run noticing."""
+    first notify goes four cycles after it)."""
 
     # Slice 1 stores half of a flood of sixteen
     steps = [(1, "register")] * 16
