@@ -221,6 +221,16 @@ reach that figure.
      - pass (76 of 378 windows)
      - 
      - 95,335 (10.3% SLVT)
+   * - r19
+     - slice, 6f9ede3
+     - routed (base); ECO stage routing
+     - -26.3 ps (sign-off, base layout); -8.6 ps after the threshold swaps (flow's)
+     - -1.92 ns
+     - -33.5 ps (sign-off, base layout)
+     - 0
+     - 
+     - 20,142
+     - 91,916 (6.9% SLVT after the swaps)
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
@@ -229,12 +239,14 @@ tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
 the floorplan trials r12 and r13), ``r14_slice_trial.rst``,
 ``r15_top_route.rst``, ``r16_slice_trial.rst``, ``r17_top.rst`` (with
-its analyses in ``r17/``); r18 is recorded in ``r11_slice.rst``.
+its analyses in ``r17/``), ``r19_slice.rst``; r18 is recorded in
+``r11_slice.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
 ``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``,
-``r17_top_routed.png``, ``r17_top_eco.png`` (after its ECO stage). r18
+``r17_top_routed.png``, ``r17_top_eco.png`` (after its ECO stage),
+``r19_slice_routed.png``. r18
 has no picture of its own: it keeps r11's placement and wires.
 
 The top's figures in r05 leave out the paths inside the slices (the slice
@@ -332,3 +344,26 @@ is in the draws up to 79bba10, and 31 in the draw of 8333ac1:
   zero. Only a ``rst_n`` pulse seen by a single clock edge, landing on a
   counted event, would show it, and the integration notes (Clocks and
   resets) require ``rst_n`` to stay low for at least four cycles.
+
+On 78e7634 (the retimed replay queue, replays ahead of new notifies in the
+table walk, and two new sections of ``test=resets``), CI's run of the same
+checks gave 30 of 30 and 19 of 20 at the slice, 29 of 30 and 18 of 20 at the
+top, and 99.5% and 98.7% (slice), 99.6% and 98.8% (top) of lines and
+branches. Its draw holds four of the survivors above, under the numbers
+slice 108 (``slice_registers.sv:112``, listed above as 107), top 13, top 106
+and top 109 (now ``slice_pipeline.sv:1504``); mutant 31 is not in it.
+
+The replay queue's candidate pair was probed by hand with three mutants,
+of which one survived the bench: ``replay_cand_op[1]`` loaded from
+``s2_op`` alone, without the ``younger_replays`` select. It differs only
+when an op is cancelled while the queue still holds one and S2 holds no
+younger replayable op. Outside the table walk a waiting replay issues before
+any new op, so that state could only come from notifies that issued during
+the walk while replays waited for its end. The first new section of
+``test=resets`` reached it and caught the mutant, and the second showed
+that the walk could then lose a queued release and reorder notifies (it
+failed on 99f21ee, before the fix, at both levels). With replays now
+going first in the walk (44071e5), neither section reaches that state, the
+mutant passes the resets, own, ecc and hazards runs again, and we know of no way to reach the
+``replay_op[0]`` arm of that select or the ``replay_count != 0`` term of the
+count's reload. That reasoning is not proved.

@@ -148,8 +148,10 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # ECO stage (flow/common/eco.tcl)
 # Pins at which the ECO's detailed route stopped with DRT-1231 (no access
 # point) in earlier runs, on nets that the ECO did not touch: their nets are
-# routed again with the touched ones. r11 stopped at this pin twice.
-export ECO_REROUTE_PINS = pipeline/s2_op[35]$$_DFFE_PP_/D
+# routed again with the touched ones. r11 stopped at the first twice, r19 at
+# the second.
+export ECO_REROUTE_PINS = pipeline/s2_op[35]$$_DFFE_PP_/D \
+  own_entries/prorata/step_remainder[17]$$_DFFE_PP_/SI
 # Threshold swaps ahead of the repair (flow/common/eco_vt.tcl): the cells
 # of paths under 10 ps of setup slack go one threshold faster, in at most 12
 # rounds, unless their hold slack is under 15 ps or SLVT would pass 20% of

@@ -21,70 +21,56 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Not signed off.** The latest runs are r18 for the slice (r11's routed
-layout, RTL of f993fc2 and flow of 013e46e, with the ECO stage's threshold
-swaps of ae57dad; `runs/r11_slice.rst`) and r17 for the top
-(`runs/r17_top.rst`, flow of f252635, then its ECO stage), built on the
-views of r11's routed slice. None of these figures was made by one `make signoff`: each level's
-stages were run on their own, with the slice's base views passed on
-make's command line, and the ECO stages from scripts with the stages'
-commands.
+**Not signed off.** The latest slice run is r19 (`runs/r19_slice.rst`),
+built from synthesis on the RTL of 6f9ede3 and the flow of a068c71. The
+latest top run is r17 (`runs/r17_top.rst`), built on the views of r11's
+routed slice; no top has been built on r19's slice yet. No figure here was
+made by one `make signoff`: each level's stages were run on their own, and
+the ECO stages from scripts with the stages' commands.
 
-The slice: the ECO stage now starts by moving the cells of failing setup
-paths to faster thresholds, which the platform draws with the same outline
-and pins, so that no wire changes (`flow/common/eco_vt.tcl`). On r11's
-routed layout this took setup from -78.1 to -42.5 ps at SS (2,210 to 284
-endpoints, TNS -57.8 to -3.7 ns) with SLVT at 10.3% of the slice's cells.
-Sign-off of that layout (r18, `make slice-vt`, `-D slice_variant=vt`)
-reads setup -42.5 ps, hold -15.5 ps at FF (26 endpoints), 2 slew misses up
-to 324 ps, `scan_out[1]` without a buffer and one clock pin at 67.5 ps
-against 60 ps at TT; LVS, routing and DRC (76 of 378 windows) pass. Its full run was
-stopped by its memory group, so r18 has no verdict. The worst path left is SLVT from end to end: the level word read
-in S4 is checked (SECDED) and its error cancels the operation in the same
-cycle, which selects the replay queue's next entries; it needs an RTL
-change or an earlier clock at the level banks. The stage's repair after
-the swaps estimated -33.4 ps and +8.0 ps, but its detailed route needs
-about 30 GB and was stopped at 24 GB, so r11 has no ECO layout. The
-current RTL (8333ac1) moves the stash relocation check into S3 and
-shortens the own array's paths; no layout of it exists, and its trial r16
-(`runs/r16_slice_trial.rst`) does not touch the level check.
+The slice: r11's worst path ran from a level bank through the level word's
+SECDED check into the cancel, which selected every data bit of the replay
+queue. The queue is now retimed so that the cancel loads one flop and the
+two count bits (8ec812b). On r19's base layout, sign-off reads setup -26.3 ps
+at SS over 245 endpoints (r11: -78.1 ps over 2,210), in the own array's
+paths and S4's removed quantity, where the launching register is clocked 60
+to 70 ps after the capturing one. Hold misses by 33.5 ps at FF on 16 scan
+inputs, 14 pins break the slew limit (up to 386.8 ps) and 2 port registers
+break the port skew (60.8 ps against 55.6 ps). The ECO stage's threshold
+swaps took the flow's setup figure to -8.6 ps with SLVT at 6.9% of the
+cells, and its repair added 104 hold buffers and 46 slew buffers; its detailed
+route stopped once at DRT-1231 and was run again.
 
-The top: r17's ECO stage routed its 137 hold buffers and 7 slew repairs
-clean once the net of the pin where the router had stopped (DRT-1231) was
-routed again. Sign-off of its ECO layout passes slack (+26.3 ps setup at
-SS, +4.7 ps hold at FF) and electrical. Its full `signoff run` ended at
-SIGNOFF OPEN with 28 checks passed, DRC (333 of 1,665 windows), LVS, IR
-(1.45% VDD, 1.75% VSS), gatesim and mutants among them, and only levels
-and record open. The top's level check cannot
-pass while the slice's run does not.
+The RTL has moved on since r19: during the table walk after a core reset,
+a cancelled notify now replays ahead of newer notifies (44071e5). Before,
+it waited for the walk's end while newer notifies went ahead, and a second
+cancel could drop it from the two-entry queue; a new section of
+`test=resets` failed on that at both levels. No layout of 44071e5 exists, so
+r19 cannot pass sign-off's comparison with the RTL.
 
-Across both levels (r17's ECO layout on r18's slice), flat timing is
--42.5 ps setup at SS (inside the slices, as in the slice alone; r17 on
-r11's base: -76.9 ps); hold is -15.5 ps at FF inside the slices, every
-slice output into the spine holds +10.3 ps or more at FF, and three paths
-from the top's input ports (`ev_data[1]`, `scan_in[2]`, `ev_data[33]`) miss
-hold by up to 5.1 ps at SS in shift (r17 base: up to 23.7 ps from
-`scan_in[1]`), which flat timing alone reads, since it takes the ports'
-budgets from the mean arrival over the slices' registers too. The clock
-tree misses its skew and insertion targets, at 249.3 ps and 742.3 ps at
-SS; the slices' registers span 449.8 to 573.8 ps and the spine's 500.6 to
-699.1 ps, so these targets need a different tree, not repair. Each open item has its figure in `signoff/pending`, and the RTL is
-not frozen. `make ci` passed 7 of 7 steps in a clean clone of ae57dad with
-an empty HOME (2,756 s); the commits after it change only the Makefile's
-`slice-vt` and ECO targets, comments in the slice config and `eco_vt.tcl`, docs, runs/ and
-`signoff/pending`.
+The top: r17's ECO layout passed slack (+26.3 ps setup at SS, +4.7 ps hold at
+FF), electrical, DRC, LVS and IR in a full `signoff run` that ended at
+SIGNOFF OPEN with 28 checks passed and only levels and record open. Across
+both levels (r17's ECO layout on r18, r11's slice with the threshold swaps)
+flat timing read -42.5 ps setup and -15.5 ps hold inside the slices, and the
+clock tree missed its skew and insertion targets at 249.3 ps and 742.3 ps
+at SS; these figures are of r11's slice, not r19's. Each open item has its
+figure in `signoff/pending`, and the RTL is not frozen. `make ci` passed 7
+of 7 steps in a clean clone of 78e7634 with an empty HOME (1,490 s); the
+commits after it change only docs, runs/, `signoff/pending` and the slice's
+`ECO_REROUTE_PINS`.
 
 ## Targets and results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| event-to-update latency, each slice | at most 16 cycles | 15, 15, 15, 15 (worst: first pro-rata update) | `signoff run --only bench`, commit 79bba10 (f993fc2 gave the same) |
+| event-to-update latency, each slice | at most 16 cycles | 15, 15, 15, 15 (worst: first pro-rata update) | `signoff run --only bench` in CI's run of 78e7634 (79bba10 and f993fc2 gave the same) |
 | cycles per event, one saturated slice | 2.0 | 2.00 | same run |
-| bench runs | all pass | 11 of 11 on RTL (a20f4df adds a section to `test=own`; its bench passes at both levels); every run on the slice's and the top's routed netlists passes (gatesim, 22 of 22 each) | same run, and `--only lock,design,bench` on a20f4df; full `signoff run` of r11's slice and r15's top, RTL of f993fc2 |
-| coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.7% | `signoff run --only lock,design,bench,coverage,mutants`, commit 79bba10 (and 52a915e, the same figures on the RTL before it) |
-| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run, and 8333ac1 and r17's full run (the same counts, another top draw); survivors in runs/README.rst |
+| bench runs | all pass | 11 of 11 on RTL (78e7634, with two new sections of `test=resets`); every run on the slice's and the top's routed netlists passes (gatesim, 22 of 22 each) | same run; full `signoff run` of r11's slice and r15's top, RTL of f993fc2 (no gate-level run of r19) |
+| coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.8% | `signoff run --only lock,design,bench,coverage,mutants` in CI's run of 78e7634 |
+| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run (8333ac1 and r17's full run gave the same counts on other draws); survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
-| slice setup and hold, extracted, SS and FF | no negative slack | setup -42.5 ps at SS (284 endpoints), hold -15.5 ps at FF, after the ECO stage's threshold swaps on r11's wires; r11 before them: -78.1 ps and -15.5 ps (r10: -226 ps, -36.3 ps) | r11 with the swaps of ae57dad (flow variant `vt`), `signoff run -D slice_variant=vt`; r11, full `signoff run` of the routed layout, flow of 013e46e |
+| slice setup and hold, extracted, SS and FF | no negative slack | r19 base layout (retimed replay queue): setup -26.3 ps at SS (245 endpoints), hold -33.5 ps at FF (16 endpoints); r11 with the threshold swaps: -42.5 ps and -15.5 ps; r11 before them: -78.1 ps and -15.5 ps | r19, `signoff run --only slack,electrical,clocks -D slice_variant=base` from a checkout of 6f9ede3; r11 (flow variant `vt`, and its full run) |
 | top setup and hold, extracted, slices as views | no negative slack | r17 after its ECO stage: setup +26.3 ps at SS, hold +4.7 ps at FF (the slice arcs derated early to 0.86); before it: hold -4.35 ps at FF on 12 endpoints | r17 on r11's base slice views, `signoff run` of the ECO layout and full run of the base layout |
 | flat timing across both levels, extracted | no negative slack | setup -42.5 ps (SS, inside the slices; r17 on r11's base: -76.9 ps); hold -15.5 ps (FF, inside the slices), +10.3 ps or more on slice outputs into the spine, -5.1 ps (SS, shift) from the top's `ev_data[1]` port, against port budgets taken from the mean arrival over both levels (r17 on r11's base: -23.7 ps from `scan_in[1]`) | r17's ECO layout on r18's slice, `scripts/flat_timing.tcl` and `scripts/clock_tree.tcl` as `scripts/flat_checks.sh final` runs them |
 | clock skew across both levels | at most 100 ps | 249.3 ps at SS (r15: 247.5 ps, r10: 292.1 ps) | r17's ECO layout on r18, `scripts/clock_tree.tcl` (r17 on r11 the same) |
