@@ -223,10 +223,10 @@ reach that figure.
      - 95,335 (10.3% SLVT)
    * - r19
      - slice, 6f9ede3
-     - routed (base); ECO stage routing
-     - -26.3 ps (sign-off, base layout); -8.6 ps after the threshold swaps (flow's)
-     - -1.92 ns
-     - -33.5 ps (sign-off, base layout)
+     - ECO layout, signed off with ``--only slack,electrical,clocks,lvs,routing`` (slack open, the rest pass)
+     - -11.5 ps (sign-off, ECO layout, 1 endpoint); base layout -26.3 ps
+     - -0.012 ns (base: -1.92 ns)
+     - +7.8 ps (ECO); base -33.5 ps
      - 0
      - 
      - 20,142

@@ -144,3 +144,69 @@ from the swaps' database with the stage's own commands (a change to the
 slice's configuration restarts every stage from synthesis, and the RTL had
 moved on by then). The second attempt repeated the repair's figures and
 routed 171 new or resized cells and 330 nets, the two named nets among them.
+Its detailed route took 55 minutes at 8 threads and 34.0 GB at the peak,
+with 2,784, 1,338, 1,312, 13, 2, 2 and 0 violations after its seven passes,
+and the finish stages then wrote the variant ``eco``. Its picture is r19's
+base picture again, since the ECO moves no cell but its own.
+
+Sign-off of the ECO layout
+--------------------------
+
+``signoff run signoff/book_slice.toml --only
+slack,electrical,clocks,lvs,routing`` (the variant ``eco`` is the
+default), from the checkout of 6f9ede3, shortened. Its two FAIL lines came
+only from that checkout's pending rows for electrical and clocks, which had
+nothing left to cover and are removed here:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 140 s
+   FAIL  electrical   13 of 14 items passed, 220 s
+           fail pending/*: nothing fails under the pending row book_slice:electrical: remove the row
+   OPEN  slack        35 of 36 items passed, 220 s
+           fail setup/func/SS: -0.011527 ns (at least 0), level_path/g_bank[4].bank/regfile/rdata_out[2] to
+           level_path/w_data[10]$_DFF_P_/D; 1 of 20406 endpoints miss, by 0.01153 ns in all
+           note: paths that touch fakeram_256x128, fakeregfile_128x64 are estimates: the timing views are typical only
+   PASS  routing      6 of 6 items passed, 453 s
+   FAIL  clocks       10 of 11 items passed, 490 s
+           fail pending/*: nothing fails under the pending row book_slice:clocks: remove the row
+   figures: wire_length_um=7.5715e+05 period_ns=1.111 setup_slack_ns=-0.011527 hold_slack_ns=0.007793
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - r11 (base)
+     - r18 (r11 with swaps)
+     - r19 base
+     - r19 ECO
+   * - setup at SS
+     - -78.1 ps, 2,210 endpoints
+     - -42.5 ps, 284
+     - -26.3 ps, 245
+     - -11.5 ps, 1
+   * - hold at FF
+     - -15.5 ps
+     - -15.5 ps
+     - -33.5 ps, 16
+     - +7.8 ps
+   * - slew pins over
+     - 12
+     - 2
+     - 14
+     - 0
+   * - clocks
+     - 1 slew pin
+     - 1 slew pin
+     - port skew, 2 registers
+     - pass
+
+The one setup miss left runs from a level bank's read (239.8 ps from its
+clock pin, on the bank's typical view) through the level update's adder
+into ``w_data``. The bank is clocked at 412 ps, 71 ps of that behind its own
+macro buffer, which drives both its clock pins (50 fF), and the capturing
+register at 433 ps.
+
+What was not run on this layout: DRC (started last, see below), the full
+``signoff run`` (IR, power, gate-level simulation, the comparison with the
+RTL and the rest), the slice's abstract, and a top built on it.

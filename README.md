@@ -32,14 +32,13 @@ The slice: r11's worst path ran from a level bank through the level word's
 SECDED check into the cancel, which selected every data bit of the replay
 queue. The queue is now retimed so that the cancel loads one flop and the
 two count bits (8ec812b). On r19's base layout, sign-off reads setup -26.3 ps
-at SS over 245 endpoints (r11: -78.1 ps over 2,210), in the own array's
-paths and S4's removed quantity, where the launching register is clocked 60
-to 70 ps after the capturing one. Hold misses by 33.5 ps at FF on 16 scan
-inputs, 14 pins break the slew limit (up to 386.8 ps) and 2 port registers
-break the port skew (60.8 ps against 55.6 ps). The ECO stage's threshold
-swaps took the flow's setup figure to -8.6 ps with SLVT at 6.9% of the
-cells, and its repair added 104 hold buffers and 46 slew buffers; its detailed
-route stopped once at DRT-1231 and was run again.
+at SS over 245 endpoints (r11: -78.1 ps over 2,210), hold -33.5 ps at FF on
+16 scan inputs, 14 slew misses and 2 port registers over the port skew. The
+ECO stage (threshold swaps, then repair and reroute of 171 cells and 330
+nets) brought that to setup -11.5 ps on a single endpoint, a level bank's
+read into the level update (timed on the bank's typical view), and hold
++7.8 ps; electrical, clocks, routing and LVS pass on the ECO layout. Its
+DRC and the rest of a full sign-off run have not been run.
 
 The RTL has moved on since r19: during the table walk after a core reset,
 a cancelled notify now replays ahead of newer notifies (44071e5). Before,
@@ -70,7 +69,7 @@ commits after it change only docs, runs/, `signoff/pending` and the slice's
 | coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.8% | `signoff run --only lock,design,bench,coverage,mutants` in CI's run of 78e7634 |
 | mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run (8333ac1 and r17's full run gave the same counts on other draws); survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
-| slice setup and hold, extracted, SS and FF | no negative slack | r19 base layout (retimed replay queue): setup -26.3 ps at SS (245 endpoints), hold -33.5 ps at FF (16 endpoints); r11 with the threshold swaps: -42.5 ps and -15.5 ps; r11 before them: -78.1 ps and -15.5 ps | r19, `signoff run --only slack,electrical,clocks -D slice_variant=base` from a checkout of 6f9ede3; r11 (flow variant `vt`, and its full run) |
+| slice setup and hold, extracted, SS and FF | no negative slack | r19's ECO layout: setup -11.5 ps at SS (1 endpoint), hold +7.8 ps at FF; r19's base layout (retimed replay queue): -26.3 ps (245 endpoints) and -33.5 ps; r11: -78.1 ps and -15.5 ps (with the threshold swaps: -42.5 ps) | r19, `signoff run --only slack,electrical,clocks,lvs,routing` (ECO) and `--only slack,electrical,clocks -D slice_variant=base`, from a checkout of 6f9ede3; r11 |
 | top setup and hold, extracted, slices as views | no negative slack | r17 after its ECO stage: setup +26.3 ps at SS, hold +4.7 ps at FF (the slice arcs derated early to 0.86); before it: hold -4.35 ps at FF on 12 endpoints | r17 on r11's base slice views, `signoff run` of the ECO layout and full run of the base layout |
 | flat timing across both levels, extracted | no negative slack | setup -42.5 ps (SS, inside the slices; r17 on r11's base: -76.9 ps); hold -15.5 ps (FF, inside the slices), +10.3 ps or more on slice outputs into the spine, -5.1 ps (SS, shift) from the top's `ev_data[1]` port, against port budgets taken from the mean arrival over both levels (r17 on r11's base: -23.7 ps from `scan_in[1]`) | r17's ECO layout on r18's slice, `scripts/flat_timing.tcl` and `scripts/clock_tree.tcl` as `scripts/flat_checks.sh final` runs them |
 | clock skew across both levels | at most 100 ps | 249.3 ps at SS (r15: 247.5 ps, r10: 292.1 ps) | r17's ECO layout on r18, `scripts/clock_tree.tcl` (r17 on r11 the same) |
