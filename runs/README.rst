@@ -223,12 +223,12 @@ reach that figure.
      - 95,335 (10.3% SLVT)
    * - r19
      - slice, 6f9ede3
-     - ECO layout, signed off with ``--only slack,electrical,clocks,lvs,routing`` (slack open, the rest pass)
+     - ECO layout, signed off with ``--only slack,electrical,clocks,lvs,routing`` and ``--only drc`` (slack open, the rest pass)
      - -11.5 ps (sign-off, ECO layout, 1 endpoint); base layout -26.3 ps
      - -0.012 ns (base: -1.92 ns)
      - +7.8 ps (ECO); base -33.5 ps
      - 0
-     - 
+     - pass (76 of 378 windows)
      - 20,142
      - 91,916 (6.9% SLVT after the swaps)
 

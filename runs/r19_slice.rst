@@ -207,6 +207,10 @@ into ``w_data``. The bank is clocked at 412 ps, 71 ps of that behind its own
 macro buffer, which drives both its clock pins (50 fF), and the capturing
 register at 433 ps.
 
-What was not run on this layout: DRC (started last, see below), the full
-``signoff run`` (IR, power, gate-level simulation, the comparison with the
-RTL and the rest), the slice's abstract, and a top built on it.
+DRC, run alone afterwards (``--only drc``), passed in 321 s on 76 of the
+die's 378 windows (the tool's draw), with 28,351 markers in the 15 rules
+that the tool does not judge because stock blocks break them too.
+
+What was not run on this layout: the full ``signoff run`` (gate-level
+simulation, the comparison with the RTL, crossings and the rest), the
+slice's abstract, and a top built on it.
