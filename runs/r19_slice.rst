@@ -211,6 +211,10 @@ DRC, run alone afterwards (``--only drc``), passed in 321 s on 76 of the
 die's 378 windows (the tool's draw), with 28,351 markers in the 15 rules
 that the tool does not judge because stock blocks break them too.
 
-What was not run on this layout: the full ``signoff run`` (gate-level
+Power and IR (``--only power,ir``) passed as well: 101.4 mW at TT on
+``test=workload`` (82.0 mW of it the SRAMs' and level banks' stated
+power), and static drop of 0.70% on VDD and 0.66% on VSS against 1%.
+
+What was not run on this layout: the rest of a full ``signoff run`` (gate-level
 simulation, the comparison with the RTL, crossings and the rest), the
 slice's abstract, and a top built on it.

@@ -37,8 +37,10 @@ at SS over 245 endpoints (r11: -78.1 ps over 2,210), hold -33.5 ps at FF on
 ECO stage (threshold swaps, then repair and reroute of 171 cells and 330
 nets) brought that to setup -11.5 ps on a single endpoint, a level bank's
 read into the level update (timed on the bank's typical view), and hold
-+7.8 ps; electrical, clocks, routing, LVS and DRC (76 of 378 windows) pass
-on the ECO layout. The rest of a full sign-off run has not been run on it.
++7.8 ps; electrical, clocks, routing, LVS, DRC (76 of 378 windows), power
+and IR (0.70% VDD, 0.66% VSS) pass on the ECO layout. The rest of a full
+sign-off run (gate-level simulation, the RTL comparison, crossings and
+others) has not been run on it.
 
 The RTL has moved on since r19: during the table walk after a core reset,
 a cancelled notify now replays ahead of newer notifies (44071e5). Before,
@@ -75,7 +77,7 @@ commits after it change only docs, runs/, `signoff/pending` and the slice's
 | clock skew across both levels | at most 100 ps | 249.3 ps at SS (r15: 247.5 ps, r10: 292.1 ps) | r17's ECO layout on r18, `scripts/clock_tree.tcl` (r17 on r11 the same) |
 | insertion delay across both levels | at most 595 ps | 742.3 ps at SS (r15: 739.1 ps, r10: 863.8 ps), at the spine's APB bridge registers | r17's ECO layout on r18 (r17 on r11 the same) |
 | SLVT share | at most 28% | 9.3% of both levels' cells with the slice's threshold swaps (r17 before them: 6.1%; r10: 7.7%) | r17's ECO layout with r11's `vt` slice, `scripts/vt_share.py` |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.83% VDD and 0.66% VSS; top 1.45% VDD and 1.75% VSS with the bump sources, each slice at 100.7 mW (r15, on the grid before: 2.83% and 2.97%) | r11 and r17 (base and ECO layouts), full `signoff run` at each level |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.70% VDD and 0.66% VSS (r19's ECO layout, 101.4 mW; r11: 0.83% and 0.66%); top 1.45% VDD and 1.75% VSS with the bump sources, each slice at 100.7 mW (r15, on the grid before: 2.83% and 2.97%) | r19 (`--only power,ir`), r11 and r17 (base and ECO layouts, full `signoff run`) |
 | DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: DRC (333 of the 1,665 windows, the tool's draw) and LVS pass on r17's routed layout and on its ECO layout; r18's slice (threshold swaps) and r19's ECO layout: DRC (76 windows) and LVS pass | slice r11, r18 and r19; top r17, base and ECO layouts |
 | routing | no violation | both levels routed with no violation | r11, r19 (ECO layout) and r17 (the `routing` check) |
 | scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 5,915 flops (routed netlists) | r17's routed top on r11's slice, `scripts/flat_checks.sh final` (`scripts/scan_shift.sh`, 29 min); r15's ECO netlist the same |
