@@ -128,7 +128,10 @@ slice-final: slice-route
 # 1,000 iterations: on r10's routed slice, 200 left 226 endpoints and
 # -956 ps of TNS, 1,000 left 62 and -243 ps, at about the same WNS (-28.5
 # and -27.4 ps, before the reroute), for 11 more minutes.
-ECO_INPUTS := flow/common/eco.tcl flow/common/netlist_procs.tcl flow/common/vt_swap.tcl
+ECO_INPUTS := flow/common/eco.tcl flow/common/netlist_procs.tcl flow/common/vt_swap.tcl flow/common/eco_route_retry.sh
+# A detailed route that stops at pins without an access point is run again
+# with those pins' nets rerouted as well
+ECO_RETRY := flow/common/eco_route_retry.sh
 # Buffer removal is left out: on r11's slice after its threshold swaps, the
 # setup repair stopped at GRT-0013 (a net missing from the global router's
 # structures when merged with another) after 100 moves.
@@ -141,7 +144,8 @@ slice-eco: slice-final
 	  rm -rf $(SLICE_ECO) $(SLICE_WORK)/logs/asap7/book_slice/eco $(SLICE_WORK)/reports/asap7/book_slice/eco && \
 	  mkdir -p $(SLICE_ECO) && \
 	  $(SLICE_ORFS) $(ECO_VT_RUN) ECO_SOURCE=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
-	  $(SLICE_ORFS) $(ECO_RUN) ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_vt_swap.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
+	  $(ECO_RETRY) $(SLICE_WORK)/logs/asap7/book_slice/eco/eco.log \
+	    $(SLICE_ORFS) $(ECO_RUN) ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_vt_swap.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
 # The threshold swaps alone, finished as the flow variant 'vt': the base
@@ -219,7 +223,8 @@ top-eco: top-final
 	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/final $(ECO_INPUTS) $(TOP_CONFIG),$(ECO_RUN),\
 	  rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/vauxite_ob/eco $(TOP_WORK)/reports/asap7/vauxite_ob/eco && \
 	  mkdir -p $(TOP_ECO) && \
-	  $(TOP_ORFS) NUM_CORES=8 $(ECO_RUN) ECO_SOURCE=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) && \
+	  $(ECO_RETRY) $(TOP_WORK)/logs/asap7/vauxite_ob/eco/eco.log \
+	    $(TOP_ORFS) NUM_CORES=8 $(ECO_RUN) ECO_SOURCE=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
 top: top-eco

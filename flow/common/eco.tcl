@@ -132,7 +132,8 @@ foreach inst [$block getInsts] {
 # Pins named by ECO_REROUTE_PINS (the level's config) lose their nets'
 # wires as well. The router stopped at them with DRT-1231 (a pin without
 # access point) in an earlier run of this stage, on nets that the ECO did
-# not touch, next to cells that it did.
+# not touch, next to cells that it did. ECO_RETRY_PINS holds those of this
+# run's earlier attempts (eco_route_retry.sh).
 proc find_iterm { block full_name } {
   set slash [string last / $full_name]
   set inst_name [string range $full_name 0 [expr { $slash - 1 }]]
@@ -146,7 +147,7 @@ proc find_iterm { block full_name } {
   }
   return "NULL"
 }
-foreach pin_name [env_var_or_empty ECO_REROUTE_PINS] {
+foreach pin_name [concat [env_var_or_empty ECO_REROUTE_PINS] [env_var_or_empty ECO_RETRY_PINS]] {
   set iterm [find_iterm $block $pin_name]
   if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
     utl::error FLW 987 "ECO_REROUTE_PINS names $pin_name, which is no connected pin"
@@ -174,7 +175,8 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 # r11 after 84 minutes in two runs, at the same pin). A second
 # detailed_route in the same session then routed the whole level again
 # (30,656 violations in its first pass on r11), so the stage stops instead
-# and names the pins, which go into ECO_REROUTE_PINS for the next run.
+# and names the pins, which eco_route_retry.sh gives to the next attempt and
+# which go into ECO_REROUTE_PINS for later runs.
 set trace $::env(LOG_DIR)/eco_route.log
 utl::teeFileBegin $trace
 set failed [catch { detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 {*}$route_args } message]
