@@ -101,13 +101,17 @@ the specification. The state column is updated as the runs are made.
      - flat skew script after clock tree synthesis, flat timing at SS and
        FF
      - open: the spine is delayed by measurement to the slice's port
-       registers, and hold between the levels now holds at the top's
-       sign-off (r10: -2.5 ps at FF on two input-port paths, none between
-       spine and slices). The window is not met: on the routed levels of
-       r10 the flat script reads 292.1 ps of skew and 863.8 ps of insertion
-       at SS, spine registers 556.9 to 814.5 ps, slice registers 522.3 to
-       695.9 ps (r09: 241.7 and 757.7 ps). The slice's clock gates sit on a
-       tree five buffers deep and its register tree is delayed to match
+       registers, and hold between the levels holds at the top's sign-off
+       (r17's ECO layout: +4.7 ps at FF). The window is not met: on r17's
+       ECO layout with r18's slice the flat script reads 249.3 ps of skew
+       and 742.3 ps of insertion at SS, spine registers 500.6 to 699.2 ps,
+       slice registers 449.8 to 573.8 ps (r10: 292.1 and 863.8 ps). Inside
+       the slice alone, a probe of r19's ECO layout on the flow's extraction
+       at SS put the clock pins at 261.5 to 421.3 ps (gated registers 297.4
+       to 421.3 ps, free ones 311.8 to 359.9 ps, SRAMs and level banks
+       261.5 to 387.6 ps);
+       the latest gated branches hang on one tree net of 31.5 fF and
+       4.7 kOhm, whose wire adds about 100 ps ahead of one leaf buffer
    * - DR-9
      - A multiplier in each own entry made an entry about 900 cells and
        the slice about 40,000.
@@ -165,10 +169,11 @@ the specification. The state column is updated as the runs are made.
        bound.
      - floorplan check in CI, placed timing at SS
      - slice 176.04 um tall, placed at -19.7 ps at SS (r04); the floorplan
-       check passes in CI; routed, the slice misses setup by 226 ps at SS
-       (r10, from 267 ps in r08) on nets that the detailed router made
-       longer than global routing had them; its ECO stage has not yet
-       produced a layout
+       check passes in CI; routed, the slice missed setup by 226 ps at SS
+       in r10 and by 44.4 ps in r20's base layout, and by 11.5 ps on one
+       endpoint after r19's ECO stage; the pro-rata unit's registers
+       (``reduction``, ``step_remainder``) are among the endpoints that
+       fail at global route (r19, r20)
    * - DR-15
      - An instrument enabled again kept its own entries' tick, ahead and
        generation from the old book.

@@ -231,6 +231,16 @@ reach that figure.
      - pass (76 of 378 windows)
      - 20,142
      - 91,916 (6.9% SLVT after the swaps)
+   * - r20
+     - slice, 9322815 (RTL of 44071e5)
+     - base layout routed and signed off with ``--only slack,electrical,clocks`` (slack open, electrical and clocks fail); ECO stage's route in its third attempt
+     - -44.4 ps (sign-off, base layout, 107 endpoints); +9.82 ps after the threshold swaps (flow)
+     - -1.29 ns (base)
+     - -6.0 ps (base, 3 endpoints)
+     - 0
+     - 
+     - 
+     - 94,156 (5.8% SLVT after the swaps)
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
@@ -239,14 +249,14 @@ tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
 the floorplan trials r12 and r13), ``r14_slice_trial.rst``,
 ``r15_top_route.rst``, ``r16_slice_trial.rst``, ``r17_top.rst`` (with
-its analyses in ``r17/``), ``r19_slice.rst``; r18 is recorded in
+its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``; r18 is recorded in
 ``r11_slice.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
 ``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``,
 ``r17_top_routed.png``, ``r17_top_eco.png`` (after its ECO stage),
-``r19_slice_routed.png``. r18
+``r19_slice_routed.png``, ``r20_slice_routed.png``. r18
 has no picture of its own: it keeps r11's placement and wires.
 
 The top's figures in r05 leave out the paths inside the slices (the slice

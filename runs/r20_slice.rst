@@ -1,0 +1,130 @@
+r20: the slice on the RTL of the table-walk fix
+================================================
+
+The slice was built again from synthesis with ``make slice-final`` and
+``make slice-eco`` (8 threads) on main at 9322815, whose RTL has the table
+walk's issue select of 44071e5: during the walk after a core reset, a
+cancelled notify now replays ahead of newer notifies. The flow is r19's
+(a068c71), with the slice's ``ECO_REROUTE_PINS`` of r19 and the ECO
+stage's retry of c79b5c8 (a detailed route that stops at DRT-1231 runs
+again with the named pins' nets rerouted as well).
+
+The base flow took 3 h 9 min to GDS. Detailed routing took 2 h 5 min
+(r19: 1 h 31 min): a CI run and two probe sessions shared the cores with
+its first two passes (25.5 and 43.9 minutes, against r19's 19.3 and 30.9),
+and it needed 17 passes (r19: 14).
+
+Figures by stage
+----------------
+
+The flow's own figures, SS for setup and FF for hold, with the parasitics
+each stage has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - notes
+   * - synthesis
+     - 
+     - 
+     - 86,275 cells, 18,349 um2 (r19: 84,555, 18,151 um2)
+   * - placement, after its repair
+     - -0.37 ps (TNS -0.55 ps)
+     - 
+     - r19: -0.32 ps
+   * - after the tree and its repair
+     - -46.71 ps
+     - +7.84 ps
+     - 1,365 hold buffers (r19: -53.38 ps, +7.25 ps, 1,334)
+   * - global route, before repair
+     - -155.6 ps (1,493 endpoints)
+     - 
+     - 0 overflow, 958,909 um (r19: -205.9 ps, 929,609 um)
+   * - global route, after repair
+     - -18.9 ps (104 endpoints)
+     - +8.0 ps
+     - 509 hold buffers (r19: -23.6 ps over 151 endpoints, -24.8 ps)
+   * - detailed route
+     - -44.4 ps (flow and sign-off alike)
+     - -6.0 ps
+     - 17 passes, 2 h 5 min, 31.7 GB peak, 1,060,645 vias
+
+A probe of the global-route database (``estimate_parasitics
+-global_routing``, SS) put the ungated registers' clock pins at 356.7 to
+405.7 ps, the gated registers' at 328.9 to 430.1 ps and the SRAMs' and
+level banks' at 311.6 to 430.5 ps (r19: 338 to 393 and 322 to 448 ps).
+
+Sign-off of the base layout
+---------------------------
+
+``signoff run signoff/book_slice.toml --only slack,electrical,clocks -D
+slice_variant=base -j 4``, from main (c79b5c8), 9 min 47 s, shortened:
+
+.. code-block:: text
+
+   FAIL  electrical   7 of 13 items passed, 268 s
+           fail slew/func/SS: 59 pins over; worst pipeline/place20976/A 0.4114 ns (at most 0.32), pipeline/_51568_/A2 0.411 ns (at most 0.32)
+           fail slew/func/TT: 31 pins over; worst pipeline/place20976/A 0.3937 ns (at most 0.32)
+           fail slew/func/FF: 54 pins over; worst pipeline/place20976/A 0.397 ns (at most 0.32)
+   OPEN  slack        33 of 36 items passed, 268 s
+           fail setup/func/SS: -0.044409 ns (at least 0), pipeline/s2_op[112]$_DFFE_PP_/QN to
+           pipeline/s3_stash_less$_DFFE_PP_/D; 107 of 20455 endpoints miss, by 1.291 ns in all
+           fail hold/func/FF: -0.006018 ns (at least 0), level_path/zero_busy[2]$_SDFFE_PP0P_/QN to
+           level_path/g_bank[2].bank/regfile/wen_in; 3 of 20455 endpoints miss, by 0.009054 ns in all
+   FAIL  clocks       8 of 10 items passed, 586 s
+           fail slew/func/TT: 62.235 ps (at most 60), pipeline/s6_code[64]$_DFFE_PP_/CLK; 1 of 9481 pins over
+
+(The shift lines repeat the func ones.) The worst setup path is again one
+whose launching register is clocked later than the capturing one: the
+free register ``s2_op[112]`` at 378.7 ps, the gated ``s3_stash_less`` at
+311.0 ps.
+
+The ECO stage
+-------------
+
+The threshold swaps, in their own session, took the flow's worst setup
+slack from -44.41 ps (equal to sign-off's) to +9.82 ps in 12 rounds and
+1,526 swaps (SLVT 5.8% of 94,156 cells); hold stayed at -6.02 ps:
+
+.. code-block:: text
+
+   [INFO FLW-0962] threshold round 1: 215 endpoints under 10.0 ps, worst -44.4 ps; 1300 cells swapped faster
+   [INFO FLW-0962] threshold round 8: 1 endpoints under 10.0 ps, worst 0.8 ps; 12 cells swapped faster
+   [INFO FLW-0962] threshold round 12: 1 endpoints under 10.0 ps, worst 9.1 ps; 8 cells swapped faster
+   [INFO FLW-0960] after the threshold swaps: RVT 58010, LVT 30726, SLVT 5420 (5.8% of 94156 cells)
+
+The repair then found no setup miss, put 42 buffers on 30 nets for slew
+and added 98 hold buffers (estimated +9.82 ps and +8.00 ps before
+routing), 142 cells new or resized and 269 nets to route again.
+
+Its detailed route stopped twice at DRT-1231 on pins of registers that the
+ECO had not touched, each time 45 to 50 minutes in, in the third pass,
+after 2,715 and 1,469 violations in the first two:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin own_entries/entry_handle\[4\]\[12\]$_DFFE_PP_/SI does not have access point
+   eco_route_retry: attempt 2, pins rerouted again: own_entries/entry_handle\[4\]\[12\]$_DFFE_PP_/SI
+   [ERROR DRT-1231] Pin pipeline/replay_held_op\[1\]\[24\]$_DFFE_PP_/SE does not have access point
+   eco_route_retry: attempt 3, pins rerouted again: own_entries/entry_handle\[4\]\[12\]$_DFFE_PP_/SI pipeline/replay_held_op\[1\]\[24\]$_DFFE_PP_/SE
+
+``flow/common/eco_route_retry.sh`` ran the repair and route again each
+time from the swaps' database, with those pins' nets rerouted too (the
+second is a branch of the scan enable). The third and last attempt was
+still routing when this record was written; the ECO layout, its sign-off
+and the slice's abstract do not exist yet. Three attempts of about 50
+minutes each make the ECO stage longer than the base route. ``signoff
+help closing`` reports that destroying every wire and keeping the guides
+routed such an ECO in 20 minutes with slack within 7 ps; that has not been
+tried here.
+
+.. image:: r20_slice_routed.png
+
+The picture is of the base layout (``scripts/layout_picture.py`` on
+``6_final.def``).
+
+What was not run on r20: the ECO layout's sign-off, a full ``signoff run``,
+the abstract, and a top built on it.

@@ -21,33 +21,30 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Not signed off.** The latest slice run is r19 (`runs/r19_slice.rst`),
-built from synthesis on the RTL of 6f9ede3 and the flow of a068c71. The
-latest top run is r17 (`runs/r17_top.rst`), built on the views of r11's
-routed slice; no top has been built on r19's slice yet. No figure here was
-made by one `make signoff`: each level's stages were run on their own, and
-the ECO stages from scripts with the stages' commands.
+**Not signed off.** The latest slice run is r20 (`runs/r20_slice.rst`),
+built from synthesis on the RTL of main (9322815, which holds the table
+walk's fix of 44071e5) with the flow of a068c71 and the ECO stage's retry
+of c79b5c8. Its base layout is routed and its ECO stage was still routing
+when these figures were written, so no ECO layout, abstract or full
+sign-off run of r20 exists. The latest slice with an ECO layout is r19
+(`runs/r19_slice.rst`, RTL of 6f9ede3, before the fix). The latest top run
+is r17 (`runs/r17_top.rst`), built on the views of r11's routed slice. No
+figure here was made by one `make signoff`: each level's stages were run
+on their own.
 
-The slice: r11's worst path ran from a level bank through the level word's
-SECDED check into the cancel, which selected every data bit of the replay
-queue. The queue is now retimed so that the cancel loads one flop and the
-two count bits (8ec812b). On r19's base layout, sign-off reads setup -26.3 ps
-at SS over 245 endpoints (r11: -78.1 ps over 2,210), hold -33.5 ps at FF on
-16 scan inputs, 14 slew misses and 2 port registers over the port skew. The
-ECO stage (threshold swaps, then repair and reroute of 171 cells and 330
-nets) brought that to setup -11.5 ps on a single endpoint, a level bank's
-read into the level update (timed on the bank's typical view), and hold
-+7.8 ps; electrical, clocks, routing, LVS, DRC (76 of 378 windows), power
-and IR (0.70% VDD, 0.66% VSS) pass on the ECO layout. The rest of a full
-sign-off run (gate-level simulation, the RTL comparison, crossings and
-others) has not been run on it.
-
-The RTL has moved on since r19: during the table walk after a core reset,
-a cancelled notify now replays ahead of newer notifies (44071e5). Before,
-it waited for the walk's end while newer notifies went ahead, and a second
-cancel could drop it from the two-entry queue; a new section of
-`test=resets` failed on that at both levels. No layout of 44071e5 exists, so
-r19 cannot pass sign-off's comparison with the RTL.
+The slice: on r20's base layout sign-off reads setup -44.4 ps at SS over
+107 endpoints, hold -6.0 ps at FF on 3 endpoints (a level bank's write
+enable), 59 slew pins over 320 ps at SS (worst 411 ps) and one clock pin
+at 62.2 ps of slew at TT against 60 ps. The worst setup path launches from
+a free register clocked 68 ps after the gated one that captures, as r19's
+worst did (60 to 70 ps): the tree's gated and free branches spread apart
+once routed. The ECO stage's
+threshold swaps took the flow's setup figure to +9.82 ps (SLVT 5.8% of the
+cells), and its repair added 42 slew and 98 hold buffers; its detailed
+route stopped at DRT-1231 twice on registers it had not touched, and its
+third attempt, with those pins' nets rerouted too, was running. r19's ECO
+layout (RTL before the fix) read setup -11.5 ps on one endpoint and hold
++7.8 ps, and passed electrical, clocks, routing, LVS, DRC, power and IR.
 
 The top: r17's ECO layout passed slack (+26.3 ps setup at SS, +4.7 ps hold at
 FF), electrical, DRC, LVS and IR in a full `signoff run` that ended at
@@ -57,9 +54,8 @@ flat timing read -42.5 ps setup and -15.5 ps hold inside the slices, and the
 clock tree missed its skew and insertion targets at 249.3 ps and 742.3 ps
 at SS; these figures are of r11's slice, not r19's. Each open item has its
 figure in `signoff/pending`, and the RTL is not frozen. `make ci` passed 7
-of 7 steps in a clean clone of 78e7634 with an empty HOME (1,490 s); the
-commits after it change only docs, runs/, `signoff/pending` and the slice's
-`ECO_REROUTE_PINS`.
+of 7 steps in a clean clone of c79b5c8 with an empty HOME (1,499 s); the
+commits after it change only docs, runs/ and `signoff/pending`.
 
 ## Targets and results
 
@@ -71,7 +67,7 @@ commits after it change only docs, runs/, `signoff/pending` and the slice's
 | coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.8% | `signoff run --only lock,design,bench,coverage,mutants` in CI's run of 78e7634 |
 | mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run (8333ac1 and r17's full run gave the same counts on other draws); survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
-| slice setup and hold, extracted, SS and FF | no negative slack | r19's ECO layout: setup -11.5 ps at SS (1 endpoint), hold +7.8 ps at FF; r19's base layout (retimed replay queue): -26.3 ps (245 endpoints) and -33.5 ps; r11: -78.1 ps and -15.5 ps (with the threshold swaps: -42.5 ps) | r19, `signoff run --only slack,electrical,clocks,lvs,routing` (ECO) and `--only slack,electrical,clocks -D slice_variant=base`, from a checkout of 6f9ede3; r11 |
+| slice setup and hold, extracted, SS and FF | no negative slack | r20's base layout (RTL of main): setup -44.4 ps at SS (107 endpoints), hold -6.0 ps at FF (3), no ECO layout yet; r19's ECO layout: setup -11.5 ps at SS (1 endpoint), hold +7.8 ps at FF; r19's base layout (retimed replay queue): -26.3 ps (245 endpoints) and -33.5 ps; r11: -78.1 ps and -15.5 ps (with the threshold swaps: -42.5 ps) | r19, `signoff run --only slack,electrical,clocks,lvs,routing` (ECO) and `--only slack,electrical,clocks -D slice_variant=base`, from a checkout of 6f9ede3; r20 base, `--only slack,electrical,clocks -D slice_variant=base` from c79b5c8; r11 |
 | top setup and hold, extracted, slices as views | no negative slack | r17 after its ECO stage: setup +26.3 ps at SS, hold +4.7 ps at FF (the slice arcs derated early to 0.86); before it: hold -4.35 ps at FF on 12 endpoints | r17 on r11's base slice views, `signoff run` of the ECO layout and full run of the base layout |
 | flat timing across both levels, extracted | no negative slack | setup -42.5 ps (SS, inside the slices; r17 on r11's base: -76.9 ps); hold -15.5 ps (FF, inside the slices), +10.3 ps or more on slice outputs into the spine, -5.1 ps (SS, shift) from the top's `ev_data[1]` port, against port budgets taken from the mean arrival over both levels (r17 on r11's base: -23.7 ps from `scan_in[1]`) | r17's ECO layout on r18's slice, `scripts/flat_timing.tcl` and `scripts/clock_tree.tcl` as `scripts/flat_checks.sh final` runs them |
 | clock skew across both levels | at most 100 ps | 249.3 ps at SS (r15: 247.5 ps, r10: 292.1 ps) | r17's ECO layout on r18, `scripts/clock_tree.tcl` (r17 on r11 the same) |
@@ -125,7 +121,9 @@ reads the routed layout with the flow's extraction of it for each corner,
 repairs slew, capacitance, setup and hold, legalises only the new and
 resized cells, routes the changed nets again (and the nets of the pins
 that a level's `ECO_REROUTE_PINS` names, where the router stopped at
-DRT-1231 before) and writes the final layout as the flow variant `eco`
+DRT-1231 before; a route that stops so at other pins is run again, at most
+twice, with those pins' nets as well, by `flow/common/eco_route_retry.sh`)
+and writes the final layout as the flow variant `eco`
 (`build/flow_*/results/asap7/*/eco/`), which is the layout signed off and
 abstracted. Its detailed route holds the whole level: about 20 GB at the
 top and more than 25 GB at the slice. `make slice-vt` finishes the
