@@ -113,13 +113,24 @@ after 2,715 and 1,469 violations in the first two:
 
 ``flow/common/eco_route_retry.sh`` ran the repair and route again each
 time from the swaps' database, with those pins' nets rerouted too (the
-second is a branch of the scan enable). The third and last attempt was
-still routing when this record was written; the ECO layout, its sign-off
-and the slice's abstract do not exist yet. Three attempts of about 50
-minutes each make the ECO stage longer than the base route. ``signoff
-help closing`` reports that destroying every wire and keeping the guides
-routed such an ECO in 20 minutes with slack within 7 ps; that has not been
-tried here.
+second is a branch of the scan enable). The third and last attempt stopped
+the same way, at the same stage of its third pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin pipeline/replay_held_op\[1\]\[60\]$_DFFE_PP_/SI does not have access point
+
+Each pin was on an untouched register next to the ECO's cells, and naming
+them one run at a time did not converge, so the stage now also reroutes
+the signal nets of every cell within 1 um across and one row up or down of
+a new or resized cell (``ECO_REROUTE_NEIGHBOUR_UM``, 603fc39). On r20
+that adds 2,625 nets of 1,441 cells to the 269 that the ECO changed. The
+stage's commands after the threshold swaps were run again with it, from
+the swaps' database (``5_0_vt_swap.odb``); its first pass left 12,241
+violations (2,715 before), and it was still routing when this record was
+last written. ``signoff help closing`` reports that destroying every wire
+and keeping the guides routed such an ECO in 20 minutes with slack within
+7 ps; that has not been tried here.
 
 .. image:: r20_slice_routed.png
 

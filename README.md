@@ -23,8 +23,8 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 **Not signed off.** The latest slice run is r20 (`runs/r20_slice.rst`),
 built from synthesis on the RTL of main (9322815, which holds the table
-walk's fix of 44071e5) with the flow of a068c71 and the ECO stage's retry
-of c79b5c8. Its base layout is routed and its ECO stage was still routing
+walk's fix of 44071e5) with the flow of a068c71; its ECO stage has the
+retry of c79b5c8 and the neighbour reroute of 603fc39. Its base layout is routed and its ECO stage was still routing
 when these figures were written, so no ECO layout, abstract or full
 sign-off run of r20 exists. The latest slice with an ECO layout is r19
 (`runs/r19_slice.rst`, RTL of 6f9ede3, before the fix). The latest top run
@@ -41,8 +41,10 @@ worst did (60 to 70 ps): the tree's gated and free branches spread apart
 once routed. The ECO stage's
 threshold swaps took the flow's setup figure to +9.82 ps (SLVT 5.8% of the
 cells), and its repair added 42 slew and 98 hold buffers; its detailed
-route stopped at DRT-1231 twice on registers it had not touched, and its
-third attempt, with those pins' nets rerouted too, was running. r19's ECO
+route stopped at DRT-1231 three times, each at a pin of a register next to
+the ECO's cells that it had not touched. The stage now reroutes the nets of
+the cells beside the changed ones as well (603fc39); that run was still
+routing when these figures were written. r19's ECO
 layout (RTL before the fix) read setup -11.5 ps on one endpoint and hold
 +7.8 ps, and passed electrical, clocks, routing, LVS, DRC, power and IR.
 
@@ -55,7 +57,8 @@ clock tree missed its skew and insertion targets at 249.3 ps and 742.3 ps
 at SS; these figures are of r11's slice, not r19's. Each open item has its
 figure in `signoff/pending`, and the RTL is not frozen. `make ci` passed 7
 of 7 steps in a clean clone of c79b5c8 with an empty HOME (1,499 s); the
-commits after it change only docs, runs/ and `signoff/pending`.
+commits after it change docs, runs/, `signoff/pending` and the ECO stage,
+which CI does not run.
 
 ## Targets and results
 
