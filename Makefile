@@ -135,11 +135,8 @@ ECO_RETRY := flow/common/eco_route_retry.sh
 # Buffer removal is left out: on r11's slice after its threshold swaps, the
 # setup repair stopped at GRT-0013 (a net missing from the global router's
 # structures when merged with another) after 100 moves.
-# The nets of the cells beside the changed ones are routed again too
-# (ECO_REROUTE_NEIGHBOUR_UM, eco.tcl): r20's route stopped at DRT-1231 at
-# three such pins in turn.
 ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
-  ECO_SETUP_MOVES=1000 ECO_HOLD_BUFFER_PERCENT=5 SKIP_BUFFER_REMOVAL=1 ECO_REROUTE_NEIGHBOUR_UM=1.0
+  ECO_SETUP_MOVES=1000 ECO_HOLD_BUFFER_PERCENT=5 SKIP_BUFFER_REMOVAL=1
 ECO_VT_RUN = run RUN_SCRIPT=$(abspath flow/common/eco_vt.tcl) RUN_LOG_NAME_STEM=eco_vt FLOW_VARIANT=eco
 
 slice-eco: slice-final

@@ -156,48 +156,6 @@ foreach pin_name [concat [env_var_or_empty ECO_REROUTE_PINS] [env_var_or_empty E
   utl::info FLW 988 "$pin_name: [$net getName] is routed again"
   dict set touched [$net getName] $net
 }
-# The signal nets of the cells beside each new or resized cell, within
-# ECO_REROUTE_NEIGHBOUR_UM across and one row up or down, lose their wires as
-# well. r20's slice stopped at DRT-1231 three times, each at a scan or data
-# pin of an untouched register next to the ECO's cells; naming the pins one
-# run at a time did not converge.
-set neighbour_um [env_var_or_empty ECO_REROUTE_NEIGHBOUR_UM]
-if { $neighbour_um ne "" && $neighbour_um > 0 } {
-  set dx [ord::microns_to_dbu $neighbour_um]
-  set dy [[[lindex [$block getRows] 0] getSite] getHeight]
-  set boxes {}
-  foreach inst $changed {
-    set box [$inst getBBox]
-    lappend boxes [list [expr { [$box xMin] - $dx }] [expr { [$box yMin] - $dy }] \
-      [expr { [$box xMax] + $dx }] [expr { [$box yMax] + $dy }]]
-  }
-  set neighbours 0
-  set before_count [dict size $touched]
-  foreach inst [$block getInsts] {
-    if { [[$inst getMaster] isBlock] || ![$inst isPlaced] } {
-      continue
-    }
-    set box [$inst getBBox]
-    set x0 [$box xMin]
-    set y0 [$box yMin]
-    set x1 [$box xMax]
-    set y1 [$box yMax]
-    foreach area $boxes {
-      lassign $area ax0 ay0 ax1 ay1
-      if { $x1 > $ax0 && $x0 < $ax1 && $y1 > $ay0 && $y0 < $ay1 } {
-        incr neighbours
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if { $net != "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL" } {
-            dict set touched [$net getName] $net
-          }
-        }
-        break
-      }
-    }
-  }
-  utl::info FLW 979 "$neighbours cells beside the changed ones: [expr { [dict size $touched] - $before_count }] more nets to route again"
-}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
