@@ -233,7 +233,7 @@ reach that figure.
      - 91,916 (6.9% SLVT after the swaps)
    * - r20
      - slice, 9322815 (RTL of 44071e5)
-     - base layout routed and signed off with ``--only slack,electrical,clocks`` (slack open, electrical and clocks fail); ECO stage's route stopped at DRT-1231 in three attempts, a fourth with the neighbours' nets rerouted was running
+     - base layout routed and signed off with ``--only slack,electrical,clocks`` (slack open, electrical and clocks fail); ECO stage's route stopped at DRT-1231 in three attempts and in a fourth with the neighbours' nets rerouted
      - -44.4 ps (sign-off, base layout, 107 endpoints); +9.82 ps after the threshold swaps (flow)
      - -1.29 ns (base)
      - -6.0 ps (base, 3 endpoints)

@@ -120,17 +120,26 @@ the same way, at the same stage of its third pass:
 
    [ERROR DRT-1231] Pin pipeline/replay_held_op\[1\]\[60\]$_DFFE_PP_/SI does not have access point
 
-Each pin was on an untouched register next to the ECO's cells, and naming
-them one run at a time did not converge, so the stage now also reroutes
-the signal nets of every cell within 1 um across and one row up or down of
-a new or resized cell (``ECO_REROUTE_NEIGHBOUR_UM``, 603fc39). On r20
-that adds 2,625 nets of 1,441 cells to the 269 that the ECO changed. The
-stage's commands after the threshold swaps were run again with it, from
-the swaps' database (``5_0_vt_swap.odb``); its first pass left 12,241
-violations (2,715 before), and it was still routing when this record was
-last written. ``signoff help closing`` reports that destroying every wire
-and keeping the guides routed such an ECO in 20 minutes with slack within
-7 ps; that has not been tried here.
+Each pin was on an untouched register next to the ECO's cells. A fourth
+run (the stage's commands from the swaps' database) also rerouted the
+signal nets of every cell within 1 um across and one row up or down of a
+new or resized cell (``ECO_REROUTE_NEIGHBOUR_UM``, 603fc39): 2,625 more
+nets of 1,441 cells. Its first pass left 12,241 violations (2,715 before),
+and its second stopped at the first attempt's pin, whose net it had
+rerouted:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 2075.
+   [ERROR DRT-1231] Pin own_entries/entry_handle\[4\]\[12\]$_DFFE_PP_/SI does not have access point
+
+So stale wires are not the cause: the pin has no access point once the
+ECO's cells are legalised beside it, and rerouting cannot mend that. The
+run was stopped there and 603fc39 reverted. What the ECO places next to
+those registers (hold buffers by the scan inputs) has not been examined;
+padding the new cells during their legalisation is the next thing to try.
+``signoff help closing`` reports that destroying every wire and keeping the
+guides routed such an ECO in 20 minutes; that has not been tried either.
 
 .. image:: r20_slice_routed.png
 

@@ -24,9 +24,8 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 **Not signed off.** The latest slice run is r20 (`runs/r20_slice.rst`),
 built from synthesis on the RTL of main (9322815, which holds the table
 walk's fix of 44071e5) with the flow of a068c71; its ECO stage has the
-retry of c79b5c8 and the neighbour reroute of 603fc39. Its base layout is routed and its ECO stage was still routing
-when these figures were written, so no ECO layout, abstract or full
-sign-off run of r20 exists. The latest slice with an ECO layout is r19
+retry of c79b5c8. Its base layout is routed; its ECO stage did not route (below), so no ECO
+layout, abstract or full sign-off run of r20 exists. The latest slice with an ECO layout is r19
 (`runs/r19_slice.rst`, RTL of 6f9ede3, before the fix). The latest top run
 is r17 (`runs/r17_top.rst`), built on the views of r11's routed slice. No
 figure here was made by one `make signoff`: each level's stages were run
@@ -42,9 +41,10 @@ once routed. The ECO stage's
 threshold swaps took the flow's setup figure to +9.82 ps (SLVT 5.8% of the
 cells), and its repair added 42 slew and 98 hold buffers; its detailed
 route stopped at DRT-1231 three times, each at a pin of a register next to
-the ECO's cells that it had not touched. The stage now reroutes the nets of
-the cells beside the changed ones as well (603fc39); that run was still
-routing when these figures were written. r19's ECO
+the ECO's cells that it had not touched. A fourth run that also rerouted
+the nets of the cells beside the changed ones stopped at the first pin
+again, so the pins lose their access to the ECO's placement, not to old
+wires; that change was reverted, and r20 has no ECO layout. r19's ECO
 layout (RTL before the fix) read setup -11.5 ps on one endpoint and hold
 +7.8 ps, and passed electrical, clocks, routing, LVS, DRC, power and IR.
 
