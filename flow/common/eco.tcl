@@ -156,6 +156,21 @@ foreach pin_name [concat [env_var_or_empty ECO_REROUTE_PINS] [env_var_or_empty E
   utl::info FLW 988 "$pin_name: [$net getName] is routed again"
   dict set touched [$net getName] $net
 }
+# With ECO_ROUTE_ALL set (the slice's stage), every signal net loses its
+# wires and the router starts from the global routes, as the route stage
+# does. In r20 of the slice, the incremental route stopped with DRT-1231 in
+# four runs, each at the start of the third pass on a pin of a net that the
+# ECO had not touched; in both r19 and r20 about 1,300 M1 and M2 spacing
+# violations stood unchanged through the first two passes of the
+# incremental route, which the base route of the same placement never had.
+# A full route of the level takes about as long as the base stage's.
+if { [env_var_equals ECO_ROUTE_ALL 1] } {
+  foreach net [$block getNets] {
+    if { ![$net isSpecial] } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if { $wire != "NULL" } {
