@@ -743,7 +743,9 @@ own rules. Its runs are:
    * - ``test=own``
      - notify then add and own add then execute on consecutive slots,
        known and unknown positions, runs of small pro-rata cancels, modifies
-       of own orders, events held by a pending entry
+       of own orders, events held by a pending entry, and in each slice a
+       cancel that changes no own entry, timed while older updates still
+       wait in the entries
    * - ``test=ecc``
      - single and double errors in hit and missed words, order and level
        words, and in a word of another instrument

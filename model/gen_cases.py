@@ -46,6 +46,10 @@ STALE_SHADOW = 24
 STIM_DEPTH = 16384
 EXPECT_DEPTH = 32768
 
+# Idle cycles of a slice before the bench times its next event
+# (QUIET_WINDOW in the bench)
+QUIET_CYCLES = 48
+
 
 # Own-order entries per slice that the cases are made for
 own_entries = vm.OWN_ENTRIES
@@ -1003,11 +1007,62 @@ def case_own():
     case.cancel(instrument, order_id)
     case.cancel(instrument, mine)
 
+    # Cancels beside held own-order updates
+    held_output_cancels(case)
+
     case.wait_idle()
     case.counters()
     case.wait_idle()
     case.clear_counters()
     case.write()
+
+
+def held_output_cancels(case, quiet=QUIET_CYCLES):
+    """Cancels that change no own entry, while older updates of the slice's
+    entries still wait for the merge. Every slice holds all its entries at
+    one level behind a large order, so that an execution of that order
+    changes every entry. Executions in all four slices share the
+    queue-position output a quarter each, and the tested slice's second
+    execution is held until its first set of updates has left the entries.
+    Its cancel, on another level, comes once the slice has been quiet for
+    the bench's window, so the bench times it as an isolated event. The
+    second set of updates leaves the entries about 35 cycles later, so a
+    longer gap tests nothing."""
+    case.wait_idle()
+    for slice_ in case.block.slices:
+        for entry in list(slice_.entries):
+            if entry.order_id in case.resting(entry.instrument):
+                case.cancel(entry.instrument, entry.order_id)
+            else:
+                case.release(entry.instrument, entry.handle)
+    case.wait_idle()
+
+    fronts = []
+    loners = []
+    for s in range(vm.SLICES):
+        instrument = 8 * s + 6
+        fronts.append(case.order_id())
+        case.add(instrument, fronts[s], 50, 100000)
+        owned = [case.order_id() for _ in range(case.block.own_entries)]
+        for order_id in owned:
+            case.register(instrument, order_id, case.handle())
+        case.wait_idle()
+        for n, order_id in enumerate(owned):
+            case.add(instrument, order_id, 50, 10 + n)
+        loners.append(case.order_id())
+        case.add(instrument, loners[s], 70, 40)
+    case.wait_idle()
+
+    for tested in range(vm.SLICES):
+        others = [s for s in range(vm.SLICES) if s != tested]
+        case.execute(8 * tested + 6, fronts[tested], 500)
+        for s in others:
+            case.execute(8 * s + 6, fronts[s], 500)
+        case.execute(8 * tested + 6, fronts[tested], 500)
+        for s in others:
+            case.execute(8 * s + 6, fronts[s], 500)
+        case.cancel(8 * tested + 6, loners[tested], gap=quiet)
+        case.wait_idle()
 
 
 def case_ecc():

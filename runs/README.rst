@@ -311,8 +311,35 @@ longer. The bench check's note on run time read 43 s at the top and 47 s at
 the slice, against 41 s at the top before, on a machine shared with other
 jobs.
 
-We found no test within the specification for the five below. Mutant 13
-is in the draws up to 79bba10, and 31 in the draw of 8333ac1:
+Top mutant 31 (``own_array.sv:181``, a group of the cancel summary stuck
+at 1, in ``u_slice2``) is now caught by ``test=own``. With it, a cancel that
+changes no own entry counts as touching one, so it is replayed while two or
+more entries are pending, or one while the slice's queue-position output is
+held. The specification replays only an event that would change a pending
+entry (Vauxite-OB specification, Own orders), so its latency rule holds such
+a cancel's level update to 16 cycles. The new section of that run puts every
+own entry of each slice at one level behind a large order. Executions of
+that order in all four slices make each slice's 16 updates share the
+queue-position output a quarter each, and a second execution in the tested
+slice waits in the replay queue until the first set has left the entries,
+then marks all 16 pending again. A cancel of an order on another level
+follows 48 cycles after the tested slice's last event, so the bench times
+it as an isolated event. The design gives 11 cycles for each of the four
+cancels, read from a build of the bench that printed every latency. A copy of the RTL with group 0 of ``cancel_groups`` stuck at 1 in
+``u_slice2`` alone fails at the slice 2 cancel::
+
+   BENCH FAIL          level update of command 1125 in slice 2 took 47 cycles without contention
+
+With the mutant in ``u_slice0``, ``u_slice1`` or ``u_slice3`` instead, it
+fails at that slice's cancel after 47, 51 and 47 cycles. The delay shrinks
+by one cycle for each cycle added to the gap before the cancel, and the
+mutant passes with a gap of 84, so the section depends on the other slices
+keeping the merge busy. The own run is 1 us of simulated time longer. The
+mutant runs were bench builds on copies of the RTL, outside sign-off, and
+the sign-off mutants check has not been run on this change.
+
+We found no test within the specification for the four below. Mutant 13
+is in the draws up to 79bba10:
 
 - top 13 (``slice_input_buffer.sv:42``, ``count == 2'd1`` stuck at 1 in the
   write of ``entry[1]`` of the event buffer). It differs from the design
@@ -324,14 +351,6 @@ is in the draws up to 79bba10, and 31 in the draw of 8333ac1:
   ``entry[1]`` while it is unused, and the entry is written again before it
   is read. The mutant is equivalent, but the proof from a zero start does
   not reach through the credit loop.
-- top 31 (``own_array.sv:181``, a group of the cancel summary stuck at 1,
-  in ``u_slice2``). A cancel that touches no own entry then counts as
-  touching one, so while older own-order updates are still queued it
-  conflicts and is replayed. The replay repeats the same operation, so the
-  outputs and their order stay the same and only the cycle of the level
-  update moves. We have not worked out whether a run within the
-  specification's latency bound could observe that delay, and the reasoning
-  was not proved.
 - top 106 (``slice_secded_decode.sv:39``, ``known`` stuck at 1 in
   ``single = overall && known`` of a level-word check). ``known`` only
   matters when the overall parity fails and the syndrome is above the last
