@@ -336,7 +336,10 @@ by one cycle for each cycle added to the gap before the cancel, and the
 mutant passes with a gap of 84, so the section depends on the other slices
 keeping the merge busy. The own run is 1 us of simulated time longer. The
 mutant runs were bench builds on copies of the RTL, outside sign-off, and
-the sign-off mutants check has not been run on this change.
+the sign-off mutants check has not been run on this change. Its bench
+check (``--only lock,design,bench``) passes 11 of 11 runs at both levels,
+in 42 s at the top and 45 s at the slice, with the latency figures
+unchanged at 15 cycles per slice.
 
 We found no test within the specification for the four below. Mutant 13
 is in the draws up to 79bba10:
