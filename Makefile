@@ -138,18 +138,19 @@ ECO_RETRY := flow/common/eco_route_retry.sh
 ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
   ECO_SETUP_MOVES=1000 ECO_HOLD_BUFFER_PERCENT=5 SKIP_BUFFER_REMOVAL=1
 ECO_VT_RUN = run RUN_SCRIPT=$(abspath flow/common/eco_vt.tcl) RUN_LOG_NAME_STEM=eco_vt FLOW_VARIANT=eco
-# The slice's ECO routes every signal net again from the global routes
-# (eco.tcl, ECO_ROUTE_ALL): its incremental route stopped at DRT-1231 in
-# four runs of r20.
-SLICE_ECO_RUN = $(ECO_RUN) ECO_ROUTE_ALL=1
+# Both levels' ECOs route every signal net again from the global routes
+# (eco.tcl, ECO_ROUTE_ALL). The slice's incremental route stopped at
+# DRT-1231 in four runs of r20, and the top's, on r20's slice views, left a
+# port net open (DRT-0206 on ev_data[8]).
+ECO_ALL_RUN = $(ECO_RUN) ECO_ROUTE_ALL=1
 
 slice-eco: slice-final
-	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final $(ECO_INPUTS) flow/common/eco_vt.tcl $(SLICE_CONFIG),$(ECO_VT_RUN) $(SLICE_ECO_RUN),\
+	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final $(ECO_INPUTS) flow/common/eco_vt.tcl $(SLICE_CONFIG),$(ECO_VT_RUN) $(ECO_ALL_RUN),\
 	  rm -rf $(SLICE_ECO) $(SLICE_WORK)/logs/asap7/book_slice/eco $(SLICE_WORK)/reports/asap7/book_slice/eco && \
 	  mkdir -p $(SLICE_ECO) && \
 	  $(SLICE_ORFS) $(ECO_VT_RUN) ECO_SOURCE=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
 	  $(ECO_RETRY) $(SLICE_WORK)/logs/asap7/book_slice/eco/eco.log \
-	    $(SLICE_ORFS) $(SLICE_ECO_RUN) ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_vt_swap.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
+	    $(SLICE_ORFS) $(ECO_ALL_RUN) ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_vt_swap.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
 # The threshold swaps alone, finished as the flow variant 'vt': the base
@@ -224,11 +225,11 @@ top-final: top-route
 
 # ECO on the routed top, as for the slice
 top-eco: top-final
-	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/final $(ECO_INPUTS) $(TOP_CONFIG),$(ECO_RUN),\
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/final $(ECO_INPUTS) $(TOP_CONFIG),$(ECO_ALL_RUN),\
 	  rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/vauxite_ob/eco $(TOP_WORK)/reports/asap7/vauxite_ob/eco && \
 	  mkdir -p $(TOP_ECO) && \
 	  $(ECO_RETRY) $(TOP_WORK)/logs/asap7/vauxite_ob/eco/eco.log \
-	    $(TOP_ORFS) NUM_CORES=8 $(ECO_RUN) ECO_SOURCE=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) && \
+	    $(TOP_ORFS) NUM_CORES=8 $(ECO_ALL_RUN) ECO_SOURCE=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
 top: top-eco
