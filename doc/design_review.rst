@@ -102,10 +102,12 @@ the specification. The state column is updated as the runs are made.
        FF
      - open: the spine is delayed by measurement to the slice's port
        registers, and hold between the levels holds at the top's sign-off
-       (r17's ECO layout: +4.7 ps at FF). The window is not met: on r17's
-       ECO layout with r18's slice the flat script reads 249.3 ps of skew
-       and 742.3 ps of insertion at SS, spine registers 500.6 to 699.2 ps,
-       slice registers 449.8 to 573.8 ps (r10: 292.1 and 863.8 ps). Inside
+       (r21's ECO layout: +3.0 ps at FF) and in flat timing (+3.0 ps at FF
+       on r21 with r20's slice). The window is not met: on r21's ECO layout
+       with r20's slice the flat script reads 209.9 ps of skew and 755.5 ps
+       of insertion at SS, spine registers 524.2 to 711.7 ps, slice
+       registers 501.8 to 626.1 ps (r17 on r18: 249.3 and 742.3 ps; r10:
+       292.1 and 863.8 ps). Inside
        the slice alone, a probe of r19's ECO layout on the flow's extraction
        at SS put the clock pins at 261.5 to 421.3 ps (gated registers 297.4
        to 421.3 ps, free ones 311.8 to 359.9 ps, SRAMs and level banks
@@ -170,8 +172,8 @@ the specification. The state column is updated as the runs are made.
      - floorplan check in CI, placed timing at SS
      - slice 176.04 um tall, placed at -19.7 ps at SS (r04); the floorplan
        check passes in CI; routed, the slice missed setup by 226 ps at SS
-       in r10 and by 44.4 ps in r20's base layout, and by 11.5 ps on one
-       endpoint after r19's ECO stage; the pro-rata unit's registers
+       in r10 and by 44.4 ps in r20's base layout, and met it by 4.8 ps
+       after r20's ECO stage (full sign-off run); the pro-rata unit's registers
        (``reduction``, ``step_remainder``) are among the endpoints that
        fail at global route (r19, r20)
    * - DR-15

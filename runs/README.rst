@@ -233,14 +233,24 @@ reach that figure.
      - 91,916 (6.9% SLVT after the swaps)
    * - r20
      - slice, 9322815 (RTL of 44071e5)
-     - base layout routed and signed off with ``--only slack,electrical,clocks`` (slack open, electrical and clocks fail); ECO stage's route stopped at DRT-1231 in three attempts and in a fourth with the neighbours' nets rerouted
-     - -44.4 ps (sign-off, base layout, 107 endpoints); +9.82 ps after the threshold swaps (flow)
-     - -1.29 ns (base)
-     - -6.0 ps (base, 3 endpoints)
+     - ECO layout with every wire routed again, full ``signoff run`` (23 passed; electrical and clocks open); the incremental ECO route had stopped at DRT-1231 in four runs
+     - +4.8 ps (sign-off, ECO layout); base layout -44.4 ps (107 endpoints)
+     - 0 (base: -1.29 ns)
+     - +5.5 ps (ECO); base -6.0 ps (3 endpoints)
      - 0
-     - 
-     - 
+     - pass (76 of 378 windows)
+     - 20,265
      - 94,156 (5.8% SLVT after the swaps)
+   * - r21
+     - top, 65acd7a (ECO stage 57fe58e), on r20's ECO views
+     - ECO layout with every wire routed again, full ``signoff run`` (SIGNOFF OPEN: 28 passed, levels and record open); the incremental ECO route had left ``ev_data[8]`` open
+     - +87.7 ps (sign-off, ECO layout); flat +6.0 ps
+     - 0
+     - +3.0 ps (ECO); base -3.7 ps (2 endpoints); flat +3.0 ps
+     - 0
+     - pass (333 of 1,665 windows)
+     - 
+     - 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
@@ -249,14 +259,14 @@ tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
 the floorplan trials r12 and r13), ``r14_slice_trial.rst``,
 ``r15_top_route.rst``, ``r16_slice_trial.rst``, ``r17_top.rst`` (with
-its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``; r18 is recorded in
+its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``, ``r21_top.rst``; r18 is recorded in
 ``r11_slice.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
 ``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``,
 ``r17_top_routed.png``, ``r17_top_eco.png`` (after its ECO stage),
-``r19_slice_routed.png``, ``r20_slice_routed.png``. r18
+``r19_slice_routed.png``, ``r20_slice_routed.png``, ``r20_slice_eco.png``, ``r21_top_eco.png``. r18
 has no picture of its own: it keeps r11's placement and wires.
 
 The top's figures in r05 leave out the paths inside the slices (the slice

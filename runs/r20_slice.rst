@@ -134,17 +134,100 @@ rerouted:
    [ERROR DRT-1231] Pin own_entries/entry_handle\[4\]\[12\]$_DFFE_PP_/SI does not have access point
 
 So stale wires are not the cause: the pin has no access point once the
-ECO's cells are legalised beside it, and rerouting cannot mend that. The
-run was stopped there and 603fc39 reverted. What the ECO places next to
-those registers (hold buffers by the scan inputs) has not been examined;
-padding the new cells during their legalisation is the next thing to try.
-``signoff help closing`` reports that destroying every wire and keeping the
-guides routed such an ECO in 20 minutes; that has not been tried either.
+ECO's cells are legalised beside it, and rerouting its own net cannot mend
+that. The run was stopped there and 603fc39 reverted. The logs of r19's
+ECO, which routed at its second attempt, show the same pattern: about
+1,300 M1 and M2 spacing violations (446 and 811 there, 508 and 883 here)
+stood unchanged through the first two passes and cleared only in the
+third, where r20's router stopped.
+
+ECO with every wire removed
+---------------------------
+
+``signoff help closing`` reports that destroying every wire and keeping
+the guides routed such an ECO. With ``ECO_ROUTE_ALL`` set (376d7ca), the
+stage destroys the wires of every signal net after the repair, so that
+the router starts from the global routes as the route stage does. The
+stage ran through ``make slice-eco`` from the base layout: the same
+threshold swaps and the same repair (+9.82 and +8.00 ps before routing),
+then 94,631 nets routed in 1 h 35 min on 8 threads and 33 GB (the whole
+stage 1 h 54 min), with the
+violations falling as in the base route:
+
+.. code-block:: text
+
+   [INFO FLW-0983] 142 cells new or resized, 94631 nets to route again
+   [INFO DRT-0199]   Number of violations = 29041.
+   [INFO DRT-0199]   Number of violations = 4200.
+   [INFO DRT-0199]   Number of violations = 3087.
+   [INFO DRT-0199]   Number of violations = 140.
+   [INFO DRT-0199]   Number of violations = 0.
+
+A full ``signoff run`` of the ECO layout (tree of 65acd7a,
+``-j 4``, 36 min) passed 23 checks, among them slack, bench, gatesim,
+equivalence, DRC (76 of 378 windows), LVS, routing and IR. Its FAIL comes
+from two pending rows that no longer matched a miss (slack and rtl, since
+removed), and it left electrical and clocks open:
+
+.. code-block:: text
+
+   FAIL  slack        36 of 37 items passed
+           fail pending/*: nothing fails under the pending row book_slice:slack: remove the row
+   OPEN  electrical   11 of 13 items passed
+           fail slew/func/SS: 6 pins over; worst own_entries/_40957__clone_3/SE 0.3308 ns (at most 0.32)
+   OPEN  clocks       8 of 10 items passed
+           fail slew/func/TT: 60.977 ps (at most 60), pipeline/s6_code[64]$_DFFE_PP_/CLK; 1 of 9481 pins over
+   figures: ... power_mw=101.87 period_ns=1.111 setup_slack_ns=0.004757 hold_slack_ns=0.005537
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base layout
+     - ECO layout
+   * - setup, SS (sign-off)
+     - -44.4 ps, 107 endpoints
+     - +4.8 ps
+   * - hold, FF (sign-off)
+     - -6.0 ps, 3 endpoints
+     - +5.5 ps
+   * - slew pins over 320 ps, SS
+     - 59 (worst 411.4 ps)
+     - 6 (worst 330.8 ps)
+   * - worst clock-pin slew, TT
+     - 62.2 ps
+     - 61.0 ps
+   * - wire length
+     - 781,728 um
+     - 781,301 um
+   * - SLVT share of the cells
+     - 5.0%
+     - 5.8%
+   * - static IR drop
+     - not run
+     - 0.70%
+
+The six slew pins are SE pins of clock gates in ``own_entries``; the two
+worst sit on ``net25441``, where one BUFx10 (LVT) drives the SE pins of 82
+clock gates. The repair ran on global-route estimates of the old wires
+and saw no miss there, and after the new route the flow's own extraction
+still read the worst pin at 320.7 ps once a trial had moved that buffer to
+SLVT. Splitting the net needs a repair with a slew margin ahead of the
+route. The clock pin sits at the
+end of a leaf net of ``clkbuf_1_1__f_pipeline/_39395_`` (BUFx8, 5 sinks),
+whose wire takes the slew from 43 ps at the driver to 69 ps at the pin at
+SS; a faster driver leaves the wire as it is. That trial (threshold swaps
+on the ECO layout, 2 drivers) was not kept: it mended neither miss, and its
+views would have changed under the top built meanwhile.
+
+The views were written from this layout (``make slice-abstract``, three
+sessions, 3 min), and the top was built on them (``runs/r21_top.rst``).
+
+.. image:: r20_slice_eco.png
+
+The ECO layout (``scripts/layout_picture.py`` on its ``6_final.def``).
+The base layout:
 
 .. image:: r20_slice_routed.png
 
-The picture is of the base layout (``scripts/layout_picture.py`` on
-``6_final.def``).
-
-What was not run on r20: the ECO layout's sign-off, a full ``signoff run``,
-the abstract, and a top built on it.
+What was not run on r20: a second ECO for the two open misses.
