@@ -225,12 +225,16 @@ free. A saturated output holds ``ev_ready`` low and never drops an update.
 Slice pipeline
 ~~~~~~~~~~~~~~
 
-The order-table SRAMs are single-port, so a slice alternates a read cycle
-and a write cycle and takes one event every two cycles. The level banks read
-and write every cycle, which lets a modify that changes price read its old
-level in one cycle and its new level in the next. The table counts cycles
-after the slice input register, which holds the event at the head of the
-slice's input buffer, and counts the SRAM and the level bank as registers.
+The order-table SRAMs are single-port, so a slice alternates a read cycle and
+a write cycle and takes one event every two cycles. An operation issues only
+in the read cycle, which we call the open issue slot. The issue slot opens
+and closes on alternate edges from reset, whether or not anything issues. The
+level banks read and write every cycle, which lets a modify that changes
+price read its old level in one cycle and its new level in the next. The
+table counts cycles from the issue of an operation, and counts the SRAM and
+the level bank as registers. An event's cycle 1 follows the edge that loads
+its slice input register if the issue slot is open in that cycle. Otherwise
+the event waits one cycle at the head of the slice's input buffer.
 
 .. list-table::
    :header-rows: 1
@@ -258,13 +262,17 @@ slice's input buffer, and counts the SRAM and the level bank as registers.
        are written
    * - 5
      - encode the level and order words, format the level update, subtract
-       and clamp ahead at a known position in every matching entry
+       and clamp ahead at a known position in every matching entry, pick the
+       first changed own entry with its new ahead
      - level bank (write edge), order word register, level output register,
-       own entries
+       own entries, own-entry output register
    * - 6
      - write the order word, five edges after its read, so writes fall on
-       odd edges and reads on even ones. Pick the first changed own entry
+       odd edges and reads on even ones. Copy the own-entry output register
      - SRAM (write edge), queue-position output register
+
+A close that commits in cycle 4 goes into the own-entry output register at
+the end of that cycle, one cycle ahead of other own-entry changes.
 
 A cancel of unknown position uses the shared pro-rata unit. From cycle 5 it
 normalizes q and T, forms the rounded quotient m in radix-4 steps, and
@@ -284,8 +292,10 @@ Latency is counted in cycles from the edge at which ``ev_valid`` and
 contention. An update is in contention when, at some edge on its way, another
 update destined for the same output was ahead of it in the same queue or
 merge, including another update of the same event, or when its event waited
-for a slot of its slice. An event that is cancelled and replayed, after a
-corrected error or because of a pending entry, is in contention too.
+for an issue slot of its slice that another operation took. An event that is
+cancelled and replayed, after a corrected error or because of a pending
+entry, is in contention too. The wait of an event alone for the open issue
+slot is not contention.
 
 Without contention an event passes these registers. The accepting edge
 itself loads the bottom-edge register and counts as 0.
@@ -296,53 +306,88 @@ itself loads the bottom-edge register and counts as 0.
 
    * - register
      - edge
-   * - event register at the bottom edge
+   * - event register at the bottom edge, which drives the dispatch bus
      - 0
-   * - dispatch bus register, with the slice decoded
-     - 1
    * - send register of the event queue next to the slice
-     - 2
+     - 1
    * - slice input register
-     - 3
+     - 2
+   * - end of slice pipeline cycle 1 (SRAM read edge)
+     - 3, or 4 with the issue slot closed
    * - level or queue-position output register in the slice
-     - 7 to 12
-   * - output queue next to the slice
+     - 7 to 13
+   * - arrival register of the output queue next to the slice
      - output register + 1
-   * - pair merge (bottom slices) or its matching register (top slices)
+   * - pair merge register
      - output register + 2
    * - top merge into ``lvl_data`` or ``qpos_data``
      - output register + 3
 
-So the spine takes two edges before the slice input register and three after
-the slice's output register, and the count is the same for all four slices.
+So the spine holds an event for two edges before the slice input register and
+an update for three edges after the slice's output register, and the count is
+the same for all four slices. The slice adds five edges from its input
+register to the level output register with the issue slot open, and six with
+it closed. The parity of the accepting edge alone decides which of the two
+figures an event gets, and both are uncontended. The margin is taken from the
+figure with the issue slot closed.
 
 .. list-table::
    :header-rows: 1
-   :widths: 64 18 18
+   :widths: 52 16 16 16
 
    * - update
-     - cycles
+     - issue slot open
+     - issue slot closed
      - margin to 16
-   * - level update
+   * - level update of an add, cancel, partial cancel or execute
      - 10
-     - 6
-   * - level update of the new level of a modify that changes price
      - 11
      - 5
-   * - queue-position update, known position
-     - 10 to 12
+   * - level update of a modify at the same price
+     - 10
+     - 11
+     - 5
+   * - level update of the old level of a modify that changes price
+     - 10
+     - 11
+     - 5
+   * - level update of the new level of a modify that changes price
+     - 11
+     - 12
+     - 4
+   * - queue-position update that closes an own entry
+     - 10
+     - 11
+     - 5
+   * - queue-position update, known position, execution or join
+     - 11
+     - 12
      - 4
    * - queue-position update, pro-rata, first entry
      - 15
-     - 1
+     - 16
+     - 0
+
+As an example, a cancel accepted at edge 0 is in the slice input register
+at edge 2. With the issue slot open it issues in the next cycle and the SRAM
+reads at edge 3. The hit register is loaded at edge 4, the level bank reads
+at edge 5, the aggregate register is loaded at edge 6 and the slice's level
+output register at edge 7, and the update is loaded into ``lvl_data`` at
+edge 10. The new level of a modify is computed one cycle after its old level.
+A queue-position update passes the own-entry output register one edge before
+the slice's queue-position output register, and a pro-rata result reaches it
+four edges after a known-position result would.
 
 These are the figures of the RTL as built, read from a build of the bench
 that printed every update's latency (a development aid, not one of the
-committed runs). The bench's ``test=latency`` run reports the worst
-uncontended update of each slice (``FIGURE latency_slice0`` to
-``latency_slice3``), which is the first pro-rata update at 15 cycles. Further
-queue-position updates of one event leave one per cycle after the first and
-are in contention.
+committed runs). That build ran every update type in each slice twice, once
+with the issue slot open and once with it closed. The first pro-rata update
+with the issue slot closed is the worst uncontended update, at exactly the
+bound of 16 cycles. The bench's ``test=latency`` run reports the worst
+uncontended update that it measures in each slice (``FIGURE latency_slice0``
+to ``latency_slice3``). Its pro-rata events all meet an open issue slot, so
+it reports 15. Further queue-position updates of one event leave one per
+cycle after the first and are in contention.
 
 Table capacity
 ~~~~~~~~~~~~~~
