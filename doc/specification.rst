@@ -383,11 +383,16 @@ that printed every update's latency (a development aid, not one of the
 committed runs). That build ran every update type in each slice twice, once
 with the issue slot open and once with it closed. The first pro-rata update
 with the issue slot closed is the worst uncontended update, at exactly the
-bound of 16 cycles. The bench's ``test=latency`` run reports the worst
-uncontended update that it measures in each slice (``FIGURE latency_slice0``
-to ``latency_slice3``). Its pro-rata events all meet an open issue slot, so
-it reports 15. Further queue-position updates of one event leave one per
-cycle after the first and are in contention.
+bound of 16 cycles. The bench's ``test=latency`` run goes through one
+sequence of isolated events twice in each slice, on separate levels, and
+waits 61 quiet cycles before each event of the second pass against 60 in the
+first. An event waits for the updates of the one before, which leave a fixed
+number of cycles after its issue, so every event of the sequence meets both
+phases of the issue slot. The run reports the worst uncontended update that
+it measures in each slice (``FIGURE latency_slice0`` to ``latency_slice3``),
+which is the first pro-rata update with the issue slot closed, at 16 cycles.
+Further queue-position updates of one event leave one per cycle after the
+first and are in contention.
 
 Table capacity
 ~~~~~~~~~~~~~~
@@ -778,8 +783,9 @@ own rules. Its runs are:
      - each operation in each slice, orders outside the window and
        modifies across its edge
    * - ``test=latency``
-     - isolated events in each slice, printing ``latency_slice0`` to
-       ``latency_slice3``, the worst uncontended update of each slice
+     - isolated events of every kind in each slice, each with the issue
+       slot open and closed, printing ``latency_slice0`` to
+       ``latency_slice3``, the worst uncontended update of each slice (16)
    * - ``test=workload``
      - one slice saturated, then all four, printing
        ``slice_cycles_per_event`` (at most 2.0), and the activity for power

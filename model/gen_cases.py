@@ -594,34 +594,40 @@ def case_latency():
     for s in range(vm.SLICES):
         instrument = 8 * s + 3
         base = case.base(instrument)
-        p = lambda tick: (base + tick) & vm.MASK32  # noqa: E731
-        o = [case.order_id() for _ in range(10)]
-        handles = [case.handle() for _ in range(2)]
 
-        def isolated(action, *args):
-            case.wait_idle(quiet=60)
-            action(*args)
+        # Two passes on separate levels. Each event waits for the updates of
+        # the one before, which leave a fixed number of cycles after its
+        # issue, so the one-cycle longer gap of the second pass moves every
+        # event to the other phase of the issue slot.
+        for quiet, offset in ((60, 0), (61, 20)):
+            p = lambda tick: (base + offset + tick) & vm.MASK32  # noqa: E731
+            o = [case.order_id() for _ in range(10)]
+            handles = [case.handle() for _ in range(2)]
 
-        isolated(case.add, instrument, o[0], p(40), 300)
-        isolated(case.add, instrument, o[1], p(40), 200)
-        isolated(case.register, instrument, o[2], handles[0])
-        isolated(case.add, instrument, o[2], p(40), 100)
-        isolated(case.add, instrument, o[3], p(40), 50)
-        isolated(case.partial, instrument, o[0], 25)
-        isolated(case.cancel, instrument, o[3])
-        isolated(case.execute, instrument, o[1], 30)
-        isolated(case.modify, instrument, o[1], p(41), 30)
+            def isolated(action, *args):
+                case.wait_idle(quiet=quiet)
+                action(*args)
 
-        # Estimated entry, then cancels of unknown position
-        isolated(case.add, instrument, o[4], p(90), 400)
-        isolated(case.add, instrument, o[5], p(90), 250)
-        isolated(case.add, instrument, o[6], p(90), 120)
-        isolated(case.register, instrument, o[5], handles[1])
-        isolated(case.partial, instrument, o[6], 60)
-        isolated(case.cancel, instrument, o[4])
-        isolated(case.execute, instrument, o[6], 10)
-        isolated(case.cancel, instrument, o[2])
-        isolated(case.release, instrument, handles[1])
+            isolated(case.add, instrument, o[0], p(40), 300)
+            isolated(case.add, instrument, o[1], p(40), 200)
+            isolated(case.register, instrument, o[2], handles[0])
+            isolated(case.add, instrument, o[2], p(40), 100)
+            isolated(case.add, instrument, o[3], p(40), 50)
+            isolated(case.partial, instrument, o[0], 25)
+            isolated(case.cancel, instrument, o[3])
+            isolated(case.execute, instrument, o[1], 30)
+            isolated(case.modify, instrument, o[1], p(41), 30)
+
+            # Estimated entry, then cancels of unknown position
+            isolated(case.add, instrument, o[4], p(90), 400)
+            isolated(case.add, instrument, o[5], p(90), 250)
+            isolated(case.add, instrument, o[6], p(90), 120)
+            isolated(case.register, instrument, o[5], handles[1])
+            isolated(case.partial, instrument, o[6], 60)
+            isolated(case.cancel, instrument, o[4])
+            isolated(case.execute, instrument, o[6], 10)
+            isolated(case.cancel, instrument, o[2])
+            isolated(case.release, instrument, handles[1])
     case.wait_idle(quiet=20)
     case.command(CMD_LATENCY_FIGURES)
     case.write()
