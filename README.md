@@ -60,7 +60,7 @@ empty HOME (1,288 s).
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| event-to-update latency, each slice | at most 16 cycles | 15, 15, 15, 15 (worst: first pro-rata update) | `signoff run --only bench` in CI's run of 78e7634 (79bba10 and f993fc2 gave the same) |
+| event-to-update latency, each slice | at most 16 cycles | 16, 16, 16, 16 (worst: first pro-rata update with the issue slot closed) | `signoff run --only bench` on the RTL of dff2abc, both levels |
 | cycles per event, one saturated slice | 2.0 | 2.00 | same run |
 | bench runs | all pass | 11 of 11 on RTL (65acd7a, with the new section of `test=own`); every run on the slice's routed netlist passes (gatesim, 22 of 22, r20's ECO layout) and on the top's (r15) | full `signoff run` of r20's ECO layout (tree of 65acd7a); r15's top, RTL of f993fc2 |
 | coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.8% | `signoff run --only lock,design,bench,coverage,mutants` in CI's run of 78e7634 |
