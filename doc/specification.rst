@@ -25,7 +25,7 @@ the same way.
 The spine is the top level's own logic. It holds:
 
 * the dispatcher, which registers ``ev_data`` at the bottom edge, decodes the
-  slice from instrument bits [4:3] and drives one 128-bit dispatch bus up the
+  slice from instrument bits [4:3] and drives one 111-bit dispatch bus up the
   spine with a valid bit per slice. ``own_data`` is registered at the top
   edge and sent down a notify bus in the same way.
 * next to each slice's input pins, a four-entry event queue and an
@@ -279,8 +279,8 @@ normalizes q and T, forms the rounded quotient m in radix-4 steps, and
 multiplies ahead by m in two stages, split by quotient digit so that the
 result stays exactly the rule's. It writes the new ahead of the first
 matching entry four cycles after a known-position update would be written,
-then one further entry per cycle. The slice takes no new event that touches
-an own entry until the unit has finished. A register notify writes the
+then one further entry per cycle. The slice issues no new operation until
+the unit has finished, whatever instrument it is for. A register notify writes the
 entry's starting ahead in cycle 6.
 
 Latency
@@ -616,9 +616,9 @@ The 275 pins of the top edge and the 83 APB pins each use about one track in
 five.
 
 The spine's buses cross the keep-out on M5 and M7. About 450 signals run
-past it (the 132-bit dispatch bus, the merge buses, the notify bus, the
-configuration bus and the credits), against 910 M5 and M7 tracks over the
-keep-out's width before the M7 power straps.
+past it (the dispatch bus with its 111 bits and four valids, the merge
+buses, the notify bus, the configuration bus and the credits), against 910
+M5 and M7 tracks over the keep-out's width before the M7 power straps.
 
 Clocking
 --------
