@@ -51,6 +51,9 @@ proc read_parasitics {} {
   }
 }
 remove_fillers
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+read_parasitics
 
 # Constraints as the flow's timing repair reads them after the tree
 set ::clock_tree_built 1
@@ -59,124 +62,6 @@ set_propagated_clock [all_clocks]
 if { [env_var_exists_and_non_empty DONT_USE_CELLS] } {
   set_dont_use $::env(DONT_USE_CELLS)
 }
-
-# Clock sinks far from their leaf buffer. Sign-off limits the slew at every
-# register's clock pin at TT, which the flow does not time; the slow
-# corner's slew there is about 1.14 times TT's (r20's slice: 69.5 ps at SS
-# for 61.0 ps at TT, at pipeline/s6_code[64], 22 um from its leaf buffer,
-# whose other four sinks lie within 3 um of it). A sink whose slew at the
-# first corner (slow) exceeds ECO_CLOCK_SINK_SLEW (ps) gets a buffer next
-# to it, which its setup and hold repair below then see. This comes ahead
-# of the global route: insert_buffer after it stopped in the placer's
-# legal-site search (SIGFPE in pointOffMacro), with or without -location.
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-proc pin_slew_max { pin scene } {
-  sta::redirect_string_begin
-  report_slews -scenes $scene $pin
-  set text [sta::redirect_string_end]
-  set worst ""
-  foreach {whole value} [regexp -all -inline {:(-?[0-9.]+)} $text] {
-    if { $worst eq "" || $value > $worst } {
-      set worst $value
-    }
-  }
-  if { $worst eq "" } {
-    utl::error FLW 991 "no slew at $scene for [get_full_name $pin]: $text"
-  }
-  return $worst
-}
-if { [env_var_exists_and_non_empty ECO_CLOCK_SINK_SLEW] } {
-  set scene [lindex $::env(CORNERS) 0]
-  set sinks 0
-  set far {}
-  foreach pin [all_registers -clock_pins] {
-    set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
-    if { [$master isBlock] || [string match ICG* [$master getName]] } {
-      continue
-    }
-    incr sinks
-    set slew [pin_slew_max $pin $scene]
-    if { $slew > $::env(ECO_CLOCK_SINK_SLEW) } {
-      lappend far $pin $slew
-    }
-  }
-  set index 0
-  foreach {pin slew} $far {
-    set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if { [llength $drivers] != 1 } {
-      utl::error FLW 992 "[get_full_name $pin]: [llength $drivers] drivers on its clock net"
-    }
-    lassign [sta::pin_location [lindex $drivers 0]] x0 y0
-    lassign [sta::pin_location $pin] x1 y1
-    set x [expr { $x1 * 1e6 }]
-    set y [expr { $y1 * 1e6 }]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins $pin \
-      -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index]]
-    $buffer setLocation [expr { round($x * [$block getDbUnitsPerMicron]) }] [expr { round($y * [$block getDbUnitsPerMicron]) }]
-    $buffer setPlacementStatus PLACED
-    [[$buffer findITerm Y] getNet] setSigType CLOCK
-    utl::info FLW 994 "[get_full_name $pin]: slew $slew ps at $scene, [format %.1f [expr { hypot($x1 - $x0, $y1 - $y0) * 1e6 }]] um from [get_full_name [lindex $drivers 0]]; [$buffer getName] at ([format %.2f $x], [format %.2f $y])"
-    incr index
-  }
-  utl::info FLW 995 "$index of $sinks clock sinks over $::env(ECO_CLOCK_SINK_SLEW) ps at $scene buffered"
-}
-
-# High-fanout nets near the slew limit. After the full route of r20's
-# slice, a scan-enable net of 82 clock gates read 330.8 ps at SS against
-# 320, where the extraction that its repair read gave 282.7 ps. Every net of
-# ECO_SPLIT_FANOUT loads or more with a load over ECO_SPLIT_SLEW (ps) at the
-# first corner gets a buffer for the half of its loads farthest from the
-# driver, placed at their centre. The repair below, at the flow's 10% slew
-# margin, sees the result. At a 20% margin it stopped at RSZ-0074 (no tree
-# from the global routes to a net's pins) on 22 nets in turn.
-if { [env_var_exists_and_non_empty ECO_SPLIT_SLEW] } {
-  set scene [lindex $::env(CORNERS) 0]
-  set split 0
-  foreach net [get_nets -hierarchical *] {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-    if { [llength $loads] < $::env(ECO_SPLIT_FANOUT) } {
-      continue
-    }
-    set drivers [get_pins -of_objects $net -filter "direction == output"]
-    if { [llength $drivers] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK" } {
-      continue
-    }
-    set worst 0
-    foreach load $loads {
-      set worst [expr { max($worst, [pin_slew_max $load $scene]) }]
-    }
-    if { $worst <= $::env(ECO_SPLIT_SLEW) } {
-      continue
-    }
-    lassign [sta::pin_location [lindex $drivers 0]] x0 y0
-    set distances {}
-    foreach load $loads {
-      lassign [sta::pin_location $load] x1 y1
-      lappend distances [list [expr { abs($x1 - $x0) + abs($y1 - $y0) }] $load $x1 $y1]
-    }
-    set far [lrange [lsort -real -decreasing -index 0 $distances] 0 [expr { [llength $distances] / 2 - 1 }]]
-    set x 0.0
-    set y 0.0
-    foreach entry $far {
-      set x [expr { $x + [lindex $entry 2] * 1e6 / [llength $far] }]
-      set y [expr { $y + [lindex $entry 3] * 1e6 / [llength $far] }]
-    }
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) \
-      -load_pins [lmap entry $far { lindex $entry 1 }] -buffer_name eco_splitbuf_$split -net_name eco_splitnet_$split]]
-    $buffer setLocation [expr { round($x * [$block getDbUnitsPerMicron]) }] [expr { round($y * [$block getDbUnitsPerMicron]) }]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 996 "[get_full_name $net]: [llength $loads] loads, worst $worst ps at $scene; [llength $far] behind [$buffer getName] at ([format %.2f $x], [format %.2f $y])"
-    incr split
-  }
-  utl::info FLW 997 "$split nets split"
-}
-
-source $::env(PRE_GLOBAL_ROUTE_TCL)
-global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
-read_parasitics
-
 utl::info FLW 981 "before the ECO:"
 report_worst_slack -max
 report_worst_slack -min
