@@ -152,13 +152,14 @@ ECO_BUFFER_RUN = run RUN_SCRIPT=$(abspath flow/common/eco_buffer.tcl) RUN_LOG_NA
 ECO_ALL_RUN = $(ECO_RUN) ECO_ROUTE_ALL=1
 
 slice-eco: slice-final
-	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final $(ECO_INPUTS) flow/common/eco_vt.tcl flow/common/eco_buffer.tcl $(SLICE_CONFIG),$(ECO_VT_RUN) $(ECO_BUFFER_RUN) $(ECO_ALL_RUN),\
+	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final $(ECO_INPUTS) flow/common/eco_vt.tcl flow/common/eco_buffer.tcl flow/common/spef_drop_nets.py $(SLICE_CONFIG),$(ECO_VT_RUN) $(ECO_BUFFER_RUN) $(ECO_ALL_RUN) ECO_ESTIMATE=placement,\
 	  rm -rf $(SLICE_ECO) $(SLICE_WORK)/logs/asap7/book_slice/eco $(SLICE_WORK)/reports/asap7/book_slice/eco && \
 	  mkdir -p $(SLICE_ECO) && \
 	  $(SLICE_ORFS) $(ECO_VT_RUN) ECO_SOURCE=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
 	  $(SLICE_ORFS) $(ECO_BUFFER_RUN) ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_vt_swap.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
+	  $(PYTHON_EXE) flow/common/spef_drop_nets.py $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO)/5_0_buffered.nets $(SLICE_ECO)/5_0_buffered.spef && \
 	  $(ECO_RETRY) $(SLICE_WORK)/logs/asap7/book_slice/eco/eco.log \
-	    $(SLICE_ORFS) $(ECO_ALL_RUN) ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_buffered.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
+	    $(SLICE_ORFS) $(ECO_ALL_RUN) ECO_ESTIMATE=placement ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_buffered.odb) ECO_SPEF=$(abspath $(SLICE_ECO)/5_0_buffered.spef) && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
 # The threshold swaps alone, finished as the flow variant 'vt': the base

@@ -41,8 +41,15 @@ if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
 # repair leaves alone keeps its extracted parasitics.
 # The flow's extraction of the routed database is read for each corner: with
 # one read for both, the fast corner's hold came out 6 ps off sign-off's.
+# The slice's ECO estimates from placement (ECO_ESTIMATE): after the buffers
+# of eco_buffer.tcl, its repair stopped at RSZ-0074 (no tree from the global
+# routes to all pins of a net that no edit touched) in two runs.
 proc read_parasitics {} {
-  estimate_parasitics -global_routing
+  set source global_routing
+  if { [env_var_exists_and_non_empty ECO_ESTIMATE] } {
+    set source $::env(ECO_ESTIMATE)
+  }
+  estimate_parasitics -$source
   if { ![file exists $::env(ECO_SPEF)] } {
     utl::error FLW 980 "no parasitics at $::env(ECO_SPEF)"
   }

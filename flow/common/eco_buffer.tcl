@@ -3,7 +3,8 @@
 # Run by the Makefile's slice ECO stage as the flow variant 'eco', on the
 # threshold swaps' 5_0_vt_swap.odb (ECO_SOURCE) with the flow's extraction
 # of the routed level (ECO_SPEF). It writes 5_0_buffered.odb, from which
-# eco.tcl goes on.
+# eco.tcl goes on, and the names of the nets that lost loads to a buffer
+# (5_0_buffered.nets), whose extraction no longer fits them.
 #
 # This runs in a session of its own. After insert_buffer in the ECO's
 # session, the global route of that session left the repair without a tree
@@ -29,6 +30,7 @@ foreach corner $::env(CORNERS) {
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
+set changed_nets {}
 
 # Clock sinks far from their leaf buffer. Sign-off limits the slew at every
 # register's clock pin at TT, which the flow does not time; the slow
@@ -69,6 +71,7 @@ if { [env_var_exists_and_non_empty ECO_CLOCK_SINK_SLEW] } {
   }
   set index 0
   foreach {pin slew} $far {
+    lappend changed_nets [get_full_name [get_nets -of_objects $pin]]
     set drivers [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if { [llength $drivers] != 1 } {
       utl::error FLW 992 "[get_full_name $pin]: [llength $drivers] drivers on its clock net"
@@ -128,6 +131,7 @@ if { [env_var_exists_and_non_empty ECO_SPLIT_SLEW] } {
       set x [expr { $x + [lindex $entry 2] * 1e6 / [llength $far] }]
       set y [expr { $y + [lindex $entry 3] * 1e6 / [llength $far] }]
     }
+    lappend changed_nets [get_full_name $net]
     set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) \
       -load_pins [lmap entry $far { lindex $entry 1 }] -buffer_name eco_splitbuf_$split -net_name eco_splitnet_$split]]
     $buffer setLocation [expr { round($x * [$block getDbUnitsPerMicron]) }] [expr { round($y * [$block getDbUnitsPerMicron]) }]
@@ -151,4 +155,8 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 
+# The nets that lost loads, whose extraction the ECO must not read
+set channel [open $::env(RESULTS_DIR)/5_0_buffered.nets w]
+puts $channel [join [lsort -unique $changed_nets] \n]
+close $channel
 orfs_write_db $::env(RESULTS_DIR)/5_0_buffered.odb
