@@ -102,8 +102,15 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 989 "$port_buffers ports buffered"
 
 # Only new and resized cells are legalised: every other cell is locked.
-# The global routes of the nets whose cells move are updated after it.
-global_route -start_incremental
+# The global routes of the nets whose cells move are updated after it, or
+# with ECO_ROUTE_ALL every net is routed globally again. A repair from
+# placement estimates (ECO_ESTIMATE) gives its new nets no global route,
+# and r22's slice, whose incremental update missed them, had nets left
+# open after its detailed route.
+set route_all [env_var_equals ECO_ROUTE_ALL 1]
+if { !$route_all } {
+  global_route -start_incremental
+}
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -171,7 +178,7 @@ foreach pin_name [concat [env_var_or_empty ECO_REROUTE_PINS] [env_var_or_empty E
 # violations stood unchanged through the first two passes of the
 # incremental route, which the base route of the same placement never had.
 # A full route of the level takes about as long as the base stage's.
-if { [env_var_equals ECO_ROUTE_ALL 1] } {
+if { $route_all } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] } {
       dict set touched [$net getName] $net
@@ -185,7 +192,11 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 983 "[llength $changed] cells new or resized, [dict size $touched] nets to route again"
-global_route -end_incremental
+if { $route_all } {
+  global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
+} else {
+  global_route -end_incremental
+}
 
 # Detailed routing of the open nets, with the flow's settings
 set route_args {}
@@ -213,8 +224,9 @@ if { $failed } {
   }
   utl::error FLW 990 "detailed routing of the ECO failed: $message"
 }
-if { ![design_is_routed] } {
-  utl::error FLW 984 "nets left open after the ECO's routing"
+if { ![design_is_routed -verbose] } {
+  orfs_write_db $::env(RESULTS_DIR)/5_route_open.odb
+  utl::error FLW 984 "nets left open after the ECO's routing (5_route_open.odb)"
 }
 
 # Fill and supplies
