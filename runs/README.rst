@@ -251,6 +251,16 @@ reach that figure.
      - pass (333 of 1,665 windows)
      - 
      - 
+   * - r22
+     - slice, 9322815 (RTL of 44071e5), r20's base layout
+     - ECO stage with clock-sink buffers and net splits (``eco_buffer.tcl``); five attempts stopped (RSZ-0074, a crash in insert_buffer, nets open after routing), the sixth was routing at 455d038
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
@@ -259,7 +269,7 @@ tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
 the floorplan trials r12 and r13), ``r14_slice_trial.rst``,
 ``r15_top_route.rst``, ``r16_slice_trial.rst``, ``r17_top.rst`` (with
-its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``, ``r21_top.rst``; r18 is recorded in
+its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``, ``r21_top.rst``, ``r22_slice.rst``; r18 is recorded in
 ``r11_slice.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
@@ -350,6 +360,15 @@ the sign-off mutants check has not been run on this change. Its bench
 check (``--only lock,design,bench``) passes 11 of 11 runs at both levels,
 in 42 s at the top and 45 s at the slice, with the latency figures
 unchanged at 15 cycles per slice.
+
+Those 15 cycles were the worst the run then measured, not the worst
+uncontended figure. A slice issues only in every other cycle, so an event
+that reaches its slice with the issue slot closed waits one cycle, and
+every pro-rata event of the run met an open slot. Since dff2abc the
+latency run presents every event twice, after 60 and after 61 quiet
+cycles, and reads 16, 16, 16, 16 at both levels (``--only bench`` on that
+commit), which meets the bound of 16 with no cycle to spare. With both
+gaps set to 60 it read 15 again.
 
 We found no test within the specification for the four below. Mutant 13
 is in the draws up to 79bba10:

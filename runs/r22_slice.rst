@@ -1,0 +1,98 @@
+r22: slice ECO for the slew misses of r20
+=========================================
+
+r20's ECO layout (``r20_slice.rst``) passed slack but left two checks
+open: six clock-gate SE pins over the 320 ps slew limit at SS, and one
+clock pin at 61.0 ps of slew at TT against 60 ps. r22 keeps r20's base
+layout (synthesis to route, RTL of main) and changes only the ECO stage.
+
+Causes
+------
+
+Both misses were read on r20's ECO layout with its own extraction, in a
+probe session with the slow, fast and typical corners loaded.
+
+The SE pins hang on ``net25441``, which a BUFx10 (``place25442``) drives
+to 82 clock gates in ``own_entries``. In the base layout's extraction,
+which the ECO's repair reads, its worst load was 282.7 ps at SS, under
+the repair's target of 288 ps (a 10% margin). After the ECO routed every
+net again it read 330.8 ps. Thirty pins ended between 288 and 331 ps at
+SS, and only the SE pins crossed 320 ps. The nets that moved most were
+long ones with many loads, so the repair's margin alone does not cover a
+full reroute there.
+
+The clock pin is ``pipeline/s6_code[64]``, at (165.5, 59.7) um. Its leaf
+buffer ``clkbuf_1_1__f_pipeline/_39395_`` (BUFx8) sits at (143.7, 59.7)
+um with its other four sinks within 3 um, and the buffer's only sibling
+is as far away. The slew at the buffer is 43 ps at SS and 69.5 ps at the
+pin, 21.4 um further on. Every other register clock pin was at most
+59.8 ps at SS, and the ratio of SS to TT slew at these pins is about
+1.14. Sign-off counts 9,481 register clock pins, and leaves out the
+SRAMs' and clock gates' clock pins.
+
+Changes
+-------
+
+A session of its own, ``flow/common/eco_buffer.tcl``, runs between the
+threshold swaps and the repair and reads the base layout's extraction:
+
+* a clock sink whose slew at SS exceeds 60 ps (about 53 ps at TT) gets a
+  BUFx4 next to it, so that the long wire is driven from the leaf buffer
+  into one input. Only ``s6_code[64]`` qualified (70.9 ps after the
+  threshold swaps).
+* a net of 16 loads or more with a load over 256 ps at SS (80% of the
+  limit) gets a BUFx8 for the half of its loads farthest from the driver,
+  at their centre. 22 nets qualified, among them ``net25441`` (41 of its
+  82 loads moved) and the 118-load ``pipeline/net18595``.
+
+The nets that lost loads (23) are left out of the extraction that the
+repair reads (``flow/common/spef_drop_nets.py``), since their wires no
+longer fit their pins.
+
+Failed attempts
+---------------
+
+Each stopped before the detailed route except the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - what stopped it
+   * - repair with 20% slew and capacitance margins (SLEW_MARGIN, CAP_MARGIN)
+     - RSZ-0074, no tree from the global routes to all pins of
+       ``own_entries/prorata/net15581``; holding such nets with dont_touch
+       and starting again met 22 of them in turn
+   * - buffers inserted in the ECO's session, with ``-location``, after the
+       global route
+     - SIGFPE in ``dpl::Opendp::pointOffMacro`` inside ``insert_buffer``
+   * - buffers inserted in the ECO's session, ahead of the global route
+     - RSZ-0074 on the same net, at the flow's 10% margin
+   * - buffers in a session of their own, repair from global routes
+     - RSZ-0074 on the same net
+   * - buffers in a session of their own, repair from placement estimates
+       (``ECO_ESTIMATE=placement``)
+     - 1 h 44 min of detailed routing with no violation, then nets open
+       (FLW-0984): the repair's 117 new buffers had no global routes,
+       since the incremental update of the global routes began only after
+       the repair
+
+A probe of the same session without the buffers repaired from global
+routes with no RSZ-0074, so the buffers (or, in their own session, the
+extraction read for their nets) set it off on a net that they do not
+touch. Why was not found. In the last attempt, the repair before routing gave:
+
+.. code-block:: text
+
+   [INFO FLW-0997] 22 nets split
+   spef_drop_nets.py: 23 nets left out of .../eco/5_0_buffered.spef
+   [INFO RSZ-0038] Inserted 17 buffers in 20 nets.
+   [INFO RSZ-0032] Inserted 100 hold buffers.
+   [INFO FLW-0985] after repair, before routing (changed nets estimated):
+   worst slack max 9.82
+   worst slack min 8.00
+
+With ``ECO_ROUTE_ALL``, the ECO now routes every net globally again after
+the legalisation (455d038), as the route stage does, and an open net
+writes ``5_route_open.odb`` and is named. The stage was started again
+from the threshold swaps with that change.
