@@ -55,8 +55,8 @@ break the first estimate of the port budgets (up to 453.6 ps of hold on
 targets at 209.9 ps and 755.5 ps at SS.
 
 Each open item has its figure in `signoff/pending`, and the RTL is not
-frozen. `make ci` passed 7 of 7 steps in a clean clone of 6941546 with an
-empty HOME (1,288 s).
+frozen. `make ci` passed 7 of 7 steps in a clean clone of 6d29c7b with an
+empty HOME (1,639 s, beside a slice ECO on 8 threads).
 
 ## Targets and results
 
