@@ -96,3 +96,23 @@ With ``ECO_ROUTE_ALL``, the ECO now routes every net globally again after
 the legalisation (455d038), as the route stage does, and an open net
 writes ``5_route_open.odb`` and is named. The stage was started again
 from the threshold swaps with that change.
+
+ECO layout
+----------
+
+The sixth attempt (``make slice-eco`` at 455d038) routed the slice clean:
+the global route of every net (960,414 um), then 12 passes of detailed
+routing in 2 h 04 min on 8 threads, 33.7 GB at the peak (the first 27
+minutes beside a CI run).
+
+.. code-block:: text
+
+   [INFO FLW-0983] 122 cells new or resized, 94634 nets to route again
+   [INFO DRT-0199]   Number of violations = 28692.
+   [INFO DRT-0199]   Number of violations = 3918.
+   [INFO DRT-0199]   Number of violations = 2906.
+   [INFO DRT-0199]   Number of violations = 168.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+
+Its full ``signoff run`` had not ended when this was written.
