@@ -138,13 +138,6 @@ ECO_RETRY := flow/common/eco_route_retry.sh
 ECO_RUN = run RUN_SCRIPT=$(abspath flow/common/eco.tcl) RUN_LOG_NAME_STEM=eco FLOW_VARIANT=eco \
   ECO_SETUP_MOVES=1000 ECO_HOLD_BUFFER_PERCENT=5 SKIP_BUFFER_REMOVAL=1
 ECO_VT_RUN = run RUN_SCRIPT=$(abspath flow/common/eco_vt.tcl) RUN_LOG_NAME_STEM=eco_vt FLOW_VARIANT=eco
-# Ahead of the slice's repair, clock sinks over 60 ps of slew at SS (about
-# 53 ps at TT, where sign-off's limit is 60) get a buffer next to them, and
-# nets of 16 loads or more with a load over 256 ps at SS (80% of the limit)
-# are split (eco_buffer.tcl)
-ECO_BUFFER_RUN = run RUN_SCRIPT=$(abspath flow/common/eco_buffer.tcl) RUN_LOG_NAME_STEM=eco_buffer FLOW_VARIANT=eco \
-  ECO_CLOCK_SINK_SLEW=60 ECO_CLOCK_BUFFER=BUFx4_ASAP7_75t_L \
-  ECO_SPLIT_SLEW=256 ECO_SPLIT_FANOUT=16 ECO_SPLIT_BUFFER=BUFx8_ASAP7_75t_L
 # Both levels' ECOs route every signal net again from the global routes
 # (eco.tcl, ECO_ROUTE_ALL). The slice's incremental route stopped at
 # DRT-1231 in four runs of r20, and the top's, on r20's slice views, left a
@@ -152,14 +145,12 @@ ECO_BUFFER_RUN = run RUN_SCRIPT=$(abspath flow/common/eco_buffer.tcl) RUN_LOG_NA
 ECO_ALL_RUN = $(ECO_RUN) ECO_ROUTE_ALL=1
 
 slice-eco: slice-final
-	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final $(ECO_INPUTS) flow/common/eco_vt.tcl flow/common/eco_buffer.tcl flow/common/spef_drop_nets.py $(SLICE_CONFIG),$(ECO_VT_RUN) $(ECO_BUFFER_RUN) $(ECO_ALL_RUN) ECO_ESTIMATE=placement,\
+	$(call stage,$(SLICE_STAMPS)/eco,$(SLICE_STAMPS)/final $(ECO_INPUTS) flow/common/eco_vt.tcl $(SLICE_CONFIG),$(ECO_VT_RUN) $(ECO_ALL_RUN),\
 	  rm -rf $(SLICE_ECO) $(SLICE_WORK)/logs/asap7/book_slice/eco $(SLICE_WORK)/reports/asap7/book_slice/eco && \
 	  mkdir -p $(SLICE_ECO) && \
 	  $(SLICE_ORFS) $(ECO_VT_RUN) ECO_SOURCE=$(abspath $(SLICE_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
-	  $(SLICE_ORFS) $(ECO_BUFFER_RUN) ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_vt_swap.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
-	  $(PYTHON_EXE) flow/common/spef_drop_nets.py $(SLICE_RESULTS)/6_final.spef $(SLICE_ECO)/5_0_buffered.nets $(SLICE_ECO)/5_0_buffered.spef && \
 	  $(ECO_RETRY) $(SLICE_WORK)/logs/asap7/book_slice/eco/eco.log \
-	    $(SLICE_ORFS) $(ECO_ALL_RUN) ECO_ESTIMATE=placement ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_buffered.odb) ECO_SPEF=$(abspath $(SLICE_ECO)/5_0_buffered.spef) && \
+	    $(SLICE_ORFS) $(ECO_ALL_RUN) ECO_SOURCE=$(abspath $(SLICE_ECO)/5_0_vt_swap.odb) ECO_SPEF=$(abspath $(SLICE_RESULTS)/6_final.spef) && \
 	  $(SLICE_ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
 # The threshold swaps alone, finished as the flow variant 'vt': the base

@@ -253,12 +253,12 @@ reach that figure.
      - 
    * - r22
      - slice, 9322815 (RTL of 44071e5), r20's base layout
-     - ECO stage with clock-sink buffers and net splits (``eco_buffer.tcl``); five attempts stopped (RSZ-0074, a crash in insert_buffer, nets open after routing), the sixth was routing at 455d038
-     - 
-     - 
-     - 
-     - 
-     - 
+     - ECO stage with clock-sink buffers, net splits and a repair from placement estimates; five attempts stopped (RSZ-0074, a crash in insert_buffer, nets open after routing), the sixth routed clean; sign-off stopped after slack and electrical, and the flow went back to r20's ECO stage
+     - -122.5 ps (sign-off, ECO layout, 36 endpoints)
+     - -0.93 ns
+     - -32.4 ps (44 endpoints)
+     - 0
+     - not run
      - 
      - 
 
@@ -276,7 +276,7 @@ Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
 ``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``,
 ``r17_top_routed.png``, ``r17_top_eco.png`` (after its ECO stage),
-``r19_slice_routed.png``, ``r20_slice_routed.png``, ``r20_slice_eco.png``, ``r21_top_eco.png``. r18
+``r19_slice_routed.png``, ``r20_slice_routed.png``, ``r20_slice_eco.png``, ``r21_top_eco.png``, ``r22_slice_eco.png``. r18
 has no picture of its own: it keeps r11's placement and wires.
 
 The top's figures in r05 leave out the paths inside the slices (the slice

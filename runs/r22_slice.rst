@@ -92,9 +92,9 @@ touch. Why was not found. In the last attempt, the repair before routing gave:
    worst slack max 9.82
    worst slack min 8.00
 
-With ``ECO_ROUTE_ALL``, the ECO now routes every net globally again after
+With ``ECO_ROUTE_ALL``, the ECO then routed every net globally again after
 the legalisation (455d038), as the route stage does, and an open net
-writes ``5_route_open.odb`` and is named. The stage was started again
+wrote ``5_route_open.odb`` and was named. The stage was started again
 from the threshold swaps with that change.
 
 ECO layout
@@ -115,4 +115,33 @@ minutes beside a CI run).
    ...
    [INFO DRT-0199]   Number of violations = 0.
 
-Its full ``signoff run`` had not ended when this was written.
+``r22_slice_eco.png`` shows the ECO layout.
+
+Sign-off
+--------
+
+The full ``signoff run`` (``-j 8``) was stopped after its first groups,
+since they had settled the outcome. The layout is far worse than r20's:
+
+.. code-block:: text
+
+   OPEN  electrical   7 of 13 items passed
+           fail slew/func/SS: 253 pins over; worst pipeline/_63905_/B 0.5682 ns (at most 0.32)
+           fail slew/func/TT: 144 pins over; worst pipeline/_53259_/B 0.5099 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed
+           fail setup/func/SS: -0.12248 ns (at least 0), pipeline/s4_double[2]$_SDFFCE_PP0P_/QN to pipeline/g_way[1].way/ram/wd_in[43]; 36 of 20455 endpoints miss
+           fail hold/func/FF: -0.03243 ns (at least 0), pipeline/s6_code[72]$_DFFE_PP_/QN to pipeline/s6_code[70]$_DFFE_PP_/SI; 44 of 20455 endpoints miss
+
+bench, equivalence, coverage, crossings, structure and corners passed;
+clocks, DRC, LVS, IR and the rest did not run. The ECO's own reports read
++9.82 ps and +8.00 ps before routing, so its placement estimates missed
+the routed slews and delays by far more than the global routes did in r20
+(+9.82 and +8.00 ps there too, then +4.8 and +5.5 ps at sign-off). The
+hold misses sit next to the new clock buffer, on scan paths between
+``s6_code`` registers.
+
+The flow is back to r20's ECO stage (``eco_buffer.tcl`` and
+``spef_drop_nets.py`` removed), so ``make`` again builds r20's ECO layout.
+Both misses of r20 stay open. A repair that keeps the global-route
+estimates and splits the scan-enable net needs RSZ-0074 understood first,
+and the clock pin needs its buffer placed where the repair sees it.

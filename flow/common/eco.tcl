@@ -41,15 +41,8 @@ if { [env_var_exists_and_non_empty LAYER_PARASITICS_FILE] } {
 # repair leaves alone keeps its extracted parasitics.
 # The flow's extraction of the routed database is read for each corner: with
 # one read for both, the fast corner's hold came out 6 ps off sign-off's.
-# The slice's ECO estimates from placement (ECO_ESTIMATE): after the buffers
-# of eco_buffer.tcl, its repair stopped at RSZ-0074 (no tree from the global
-# routes to all pins of a net that no edit touched) in two runs.
 proc read_parasitics {} {
-  set source global_routing
-  if { [env_var_exists_and_non_empty ECO_ESTIMATE] } {
-    set source $::env(ECO_ESTIMATE)
-  }
-  estimate_parasitics -$source
+  estimate_parasitics -global_routing
   if { ![file exists $::env(ECO_SPEF)] } {
     utl::error FLW 980 "no parasitics at $::env(ECO_SPEF)"
   }
@@ -102,15 +95,8 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 989 "$port_buffers ports buffered"
 
 # Only new and resized cells are legalised: every other cell is locked.
-# The global routes of the nets whose cells move are updated after it, or
-# with ECO_ROUTE_ALL every net is routed globally again. A repair from
-# placement estimates (ECO_ESTIMATE) gives its new nets no global route,
-# and r22's slice, whose incremental update missed them, had nets left
-# open after its detailed route.
-set route_all [env_var_equals ECO_ROUTE_ALL 1]
-if { !$route_all } {
-  global_route -start_incremental
-}
+# The global routes of the nets whose cells move are updated after it.
+global_route -start_incremental
 set changed {}
 set locked {}
 foreach inst [$block getInsts] {
@@ -178,7 +164,7 @@ foreach pin_name [concat [env_var_or_empty ECO_REROUTE_PINS] [env_var_or_empty E
 # violations stood unchanged through the first two passes of the
 # incremental route, which the base route of the same placement never had.
 # A full route of the level takes about as long as the base stage's.
-if { $route_all } {
+if { [env_var_equals ECO_ROUTE_ALL 1] } {
   foreach net [$block getNets] {
     if { ![$net isSpecial] } {
       dict set touched [$net getName] $net
@@ -192,11 +178,7 @@ dict for {name net} $touched {
   }
 }
 utl::info FLW 983 "[llength $changed] cells new or resized, [dict size $touched] nets to route again"
-if { $route_all } {
-  global_route {*}[env_var_or_empty GLOBAL_ROUTE_ARGS]
-} else {
-  global_route -end_incremental
-}
+global_route -end_incremental
 
 # Detailed routing of the open nets, with the flow's settings
 set route_args {}
@@ -224,9 +206,8 @@ if { $failed } {
   }
   utl::error FLW 990 "detailed routing of the ECO failed: $message"
 }
-if { ![design_is_routed -verbose] } {
-  orfs_write_db $::env(RESULTS_DIR)/5_route_open.odb
-  utl::error FLW 984 "nets left open after the ECO's routing (5_route_open.odb)"
+if { ![design_is_routed] } {
+  utl::error FLW 984 "nets left open after the ECO's routing"
 }
 
 # Fill and supplies

@@ -24,9 +24,11 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 **Not signed off.** The latest slice layout with figures is r20's
 (`runs/r20_slice.rst`), built from synthesis on the RTL of main (9322815,
 which holds the table walk's fix of 44071e5) with the flow of a068c71 and
-the ECO stage of 376d7ca. r22 (`runs/r22_slice.rst`) keeps r20's base
-layout and changes the ECO stage for r20's two slew misses. Its ECO layout
-was still being routed at this commit, so it has no figure here yet. The
+the ECO stage of 376d7ca. r22 (`runs/r22_slice.rst`) kept r20's base
+layout and tried an ECO stage with buffers for r20's two slew misses. Its
+ECO layout routed clean but came out far worse at sign-off (setup
+-122.5 ps, hold -32.4 ps, 253 slew pins over at SS), so the flow is back
+to r20's ECO stage. The
 latest top run is r21 (`runs/r21_top.rst`), built on the views of r20's
 ECO layout. No figure here was made by one `make signoff`: each level's
 stages were run on their own.
@@ -117,17 +119,11 @@ top to GDS with the slice's GDS merged in, and runs its own ECO stage. The
 slice's ECO stage first moves the cells of paths under 10 ps of setup slack
 to faster thresholds (`flow/common/eco_vt.tcl`, in a session of its own);
 the platform draws the three thresholds with the same outline and pins, so
-no wire changes. At the slice, a second session of its own
-(`flow/common/eco_buffer.tcl`) then puts a buffer next to each register
-clock pin over 60 ps of slew at SS and splits each net of 16 loads or more
-with a load over 256 ps at SS, and the nets that lost loads leave the
-extraction that the repair reads (`flow/common/spef_drop_nets.py`). At both
-levels the ECO stage (`flow/common/eco.tcl`) then
+no wire changes. At both levels the ECO stage (`flow/common/eco.tcl`) then
 reads the routed layout with the flow's extraction of it for each corner,
-repairs slew, capacitance, setup and hold (at the slice from placement
-estimates, `ECO_ESTIMATE=placement`), legalises only the new and
+repairs slew, capacitance, setup and hold, legalises only the new and
 resized cells, removes the wires of every signal net and routes the
-level again, globally and in detail (`ECO_ROUTE_ALL`; the route of the
+level again from the global routes (`ECO_ROUTE_ALL`; the route of the
 changed nets alone stopped at DRT-1231 in four runs of r20's slice and left
 a port net open on the top built on it), and writes the final layout as the flow variant `eco`
 (`build/flow_*/results/asap7/*/eco/`), which is the layout signed off and
