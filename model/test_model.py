@@ -225,6 +225,62 @@ def test_double_error_in_another_instruments_word():
     assert block.slices[1].counters["ecc_double"] == 1
 
 
+def test_double_error_counts_one_lost_order():
+    # Bits 3 and 4 move the word to local instrument 1, bits 0 and 1 make it
+    # read invalid and of another epoch
+    for s, bits, stale in ((2, (3, 4), 1 << 17 | 1 << 18), (1, (0, 1), 1 << 10)):
+        block = enabled_block()
+        instrument = 8 * s + 2
+        block.apb_write(vm.REG_ECC_INJECT, 1 | s << 2 | 1 << 4 | bits[0] << 8 | bits[1] << 16)
+        add(block, instrument, 0x4D2, 9, 100)
+        assert block.slices[s].occupancy() == 1
+        assert reduce(block, vm.OP_PCANCEL, instrument, 0x4D2, 40) == []
+        assert block.slices[s].counters["ecc_double"] == 1
+        assert block.stale == stale
+        assert block.slices[s].occupancy() == 0
+        block.apb_write(vm.REG_INSTR_ENABLE, vm.MASK32 & ~(1 << instrument))
+        block.apb_write(vm.REG_INSTR_ENABLE, vm.MASK32)
+        assert block.slices[s].occupancy() == 0
+        assert block.slices[s].lost == 0
+
+
+def test_lost_words_taken_back_up_to_the_cleared_count():
+    block = enabled_block()
+    first, second = 0x111, 0x222
+    for order_id in (first, second):
+        add(block, 1, order_id, 5, 10)
+        block.apb_write(vm.REG_ECC_INJECT, 1 | 1 << 4 | 10 << 8 | 20 << 16)
+        reduce(block, vm.OP_CANCEL, 1, order_id)
+    slice_ = block.slices[0]
+    assert slice_.occupancy() == 0
+
+    # The cancels left two invalid words with double errors, which the adds
+    # of the same ids find and drop
+    for order_id in (first, second):
+        add(block, 1, order_id, 5, 10)
+    assert slice_.lost == 2
+    assert slice_.occupancy() == 0
+    for order_id in (first, second):
+        reduce(block, vm.OP_CANCEL, 1, order_id)
+    assert slice_.table_count[1] == 0
+    assert slice_.occupancy() == 0
+    add(block, 1, 0x333, 5, 10)
+    add(block, 2, 0x444, 5, 10)
+    assert slice_.occupancy() == 0
+
+    block.apb_write(vm.REG_INSTR_ENABLE, vm.MASK32 & ~(1 << 1))
+    block.apb_write(vm.REG_INSTR_ENABLE, vm.MASK32)
+    assert slice_.lost == 1
+    assert slice_.occupancy() == 0
+    block.apb_write(vm.REG_INSTR_ENABLE, vm.MASK32 & ~(1 << 3))
+    block.apb_write(vm.REG_INSTR_ENABLE, vm.MASK32)
+    assert slice_.lost == 1
+    block.apb_write(vm.REG_INSTR_ENABLE, vm.MASK32 & ~(1 << 2))
+    block.apb_write(vm.REG_INSTR_ENABLE, vm.MASK32)
+    assert slice_.lost == 0
+    assert slice_.occupancy() == 0
+
+
 # Hashes and capacity
 
 def test_hash_masks_follow_the_xorshift_formula():
@@ -246,6 +302,16 @@ def test_overflow_of_ids_that_share_their_slots():
     assert level_fields(updates[0]) == {"total": 199, "count": 20, "price": 10, "stale": 1}
 
 
+def resident_in_ways(slice_, local):
+    resident = 0
+    for way in slice_.ways:
+        for word in way:
+            data = vm.ORDER_CODE.decode(word)[1]
+            if data & 1 and vm.field(data, 3, 3) == local and vm.field(data, 1, 2) == slice_.epoch[local]:
+                resident += 1
+    return resident
+
+
 def test_random_fill_to_capacity_loses_nothing():
     block = enabled_block()
     rng = random.Random(5)
@@ -253,6 +319,23 @@ def test_random_fill_to_capacity_loses_nothing():
         add(block, 8 + rng.randrange(7), rng.getrandbits(40), 300, 1)
     assert block.slices[1].occupancy() == 768
     assert block.slices[1].counters["add_overflow"] == 0
+    for order_id, order in list(block.slices[1].resident.items())[::3]:
+        reduce(block, vm.OP_CANCEL, 8 + order_id[0], order_id[1])
+    slice_ = block.slices[1]
+    assert slice_.table_count == [resident_in_ways(slice_, local) for local in range(vm.LOCAL_INSTRUMENTS)]
+    assert slice_.occupancy() == 512
+
+
+def test_structured_ids_fill_to_capacity():
+    c = 0x25A5A5A5A
+    for ids in ([0x3000000 + k for k in range(768)],
+                [k * 4096 + 0x5A5 for k in range(768)],
+                [c ^ k << 30 for k in range(768)]):
+        block = enabled_block()
+        for k, order_id in enumerate(ids):
+            add(block, 16 + k % 8, order_id, k % 128, 5)
+        assert block.slices[2].counters["add_overflow"] == 0
+        assert block.slices[2].occupancy() == 768
 
 
 def test_ids_one_index_bit_apart():

@@ -330,18 +330,14 @@ class Slice:
         self.inject = None
         self.resident = {}
         self.counters = {name: 0 for name in SLICE_COUNTERS.values()}
+        self.table_count = [0] * LOCAL_INSTRUMENTS
+        self.lost = 0
 
     def count(self, name, amount=1):
         self.counters[name] = saturate(self.counters[name] + amount, MASK32)
 
     def occupancy(self):
-        resident = 0
-        for way in self.ways:
-            for word in way:
-                data = ORDER_CODE.decode(word)[1]
-                if data & 1 and field(data, 1, 2) == self.epoch[field(data, 3, 3)]:
-                    resident += 1
-        return resident + len(self.stash)
+        return max(sum(self.table_count) + len(self.stash) - self.lost, 0)
 
     def orders_of(self, local):
         """Resting orders of one local instrument, for stimulus choice."""
@@ -377,8 +373,12 @@ class Block:
             slice_.count("ecc_corrected")
             slice_.ways[way][index] = ORDER_CODE.encode(data)
         elif outcome == "double":
+            # Count the dropped word as one lost order and leave every
+            # instrument's count alone, because the error may have hit its
+            # valid, epoch or instrument bits.
             slice_.count("ecc_double")
             slice_.ways[way][index] = 0
+            slice_.lost += 1
             raw = unpack_order(word)
             slice_.resident.pop((raw["local"], raw["id"]), None)
             self._stale_set(instrument, marks)
@@ -449,6 +449,7 @@ class Block:
             del slice_.stash[place[1]]
             return
         self._write_slot(slice_, place[0], place[1], 0)
+        slice_.table_count[order["local"]] -= 1
 
     def _place(self, slice_, order, instrument, marks):
         """Stores a new order in a free candidate slot, else the stash.
@@ -460,6 +461,7 @@ class Block:
                 free = (way, index)
         if free is not None:
             self._store(slice_, free, order)
+            slice_.table_count[order["local"]] += 1
             return True
         if len(slice_.stash) >= STASH_ENTRIES:
             return False
@@ -487,6 +489,7 @@ class Block:
                         1, slice_.epoch[moving["local"]], moving["local"], moving["side"],
                         moving["id"], moving["price"], moving["quantity"], moving["generation"])
                     moving = evicted
+                slice_.table_count[order["local"]] += 1
                 del slice_.stash[n]
                 progress = True
                 break
@@ -785,6 +788,11 @@ class Block:
         slice_ = self.slices[instrument >> 3]
         local = instrument & 7
         slice_.epoch[local] = (slice_.epoch[local] + 1) & 3
+
+        # Lost words are taken back up to the count that the enable clears
+        slice_.lost -= min(slice_.lost, slice_.table_count[local])
+        slice_.table_count[local] = 0
+
         for way in slice_.ways:
             for index, word in enumerate(way):
                 data = ORDER_CODE.decode(word)[1]
