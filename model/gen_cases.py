@@ -1414,7 +1414,7 @@ def walk_full_entries(case):
 
 
 def case_capacity():
-    case = Case("capacity", 18, 80000)
+    case = Case("capacity", 18, 120000)
     case.configure(all_enabled())
 
     # Every index bit of every way must tell slots apart. A group of ids that
@@ -1611,9 +1611,42 @@ def case_capacity():
 
     case.wait_idle()
     case.counters([3])
+
+    # Slice 2 filled to 768 orders at add rates below saturation, with ids
+    # that step through the low bits, bits 12 to 21 and bits 30 to 39
+    sequential = [0x3000000 + k for k in range(768)]
+    strided = [k << 12 | 0x5A5 for k in range(768)]
+    high = [0x25A5A5A5A ^ k << 30 for k in range(768)]
+    for ids, gap in ((sequential, 3), (strided, 9), (strided, 5), (high, 5)):
+        fill_to_capacity(case, ids, gap)
+
     case.wait_idle()
     case.clear_counters()
     case.write()
+
+
+def fill_to_capacity(case, ids, gap):
+    """768 adds into an emptied slice 2, one every gap + 1 cycles, on its
+    eight instruments in turn. None may be lost."""
+    slice_mask = 0xFF << 16
+    case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable & ~slice_mask)
+    case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable | slice_mask)
+    case.poll(vm.REG_INSTR_BUSY, 0, vm.MASK32)
+    case.apb_write(vm.REG_STALE, slice_mask)
+    case.apb_write(vm.slice_register(2, vm.SREG_ADD_OVERFLOW), 0)
+    case.apb_read(vm.slice_register(2, vm.SREG_OCCUPANCY), value=0)
+
+    rng = case.rng
+    for k, order_id in enumerate(ids):
+        instrument = 16 + k % 8
+        case.add(instrument, order_id, case.base(instrument) + rng.randint(0, 127), 5, gap=gap)
+
+    # The counts are read after 3,000 idle cycles of relocation, so that a
+    # word that the relocator drops shows too.
+    case.wait_idle(quiet=3000, timeout=4000)
+    case.apb_read(vm.slice_register(2, vm.SREG_ADD_OVERFLOW), value=0)
+    case.apb_read(vm.slice_register(2, vm.SREG_OCCUPANCY), value=768)
+    case.apb_read(vm.REG_STALE, value=0, mask=slice_mask)
 
 
 def case_saturation():
