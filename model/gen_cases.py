@@ -1249,9 +1249,48 @@ def case_ecc():
     case.counters()
     case.apb_write(vm.REG_STALE, vm.MASK32)
     case.apb_read(vm.REG_STALE)
+
+    double_error_occupancy(case, 2, (3, 4))
+    double_error_occupancy(case, 1, (0, 1))
     case.wait_idle()
     case.clear_counters()
     case.write()
+
+
+def double_error_occupancy(case, s, bits):
+    """OCCUPANCY around an order word that a double error drops, with the
+    flipped bits in the word's valid, epoch or instrument field."""
+    instrument = 8 * s + 2
+    occupancy = vm.slice_register(s, vm.SREG_OCCUPANCY)
+
+    # Slice emptied by an enable of all its instruments
+    slice_mask = 0xFF << 8 * s
+    case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable & ~slice_mask)
+    case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable | slice_mask)
+    case.poll(vm.REG_INSTR_BUSY, 0, vm.MASK32)
+    case.apb_write(vm.slice_register(s, vm.SREG_ECC_DOUBLE), 0)
+    case.apb_read(occupancy, value=0)
+
+    # Add stored with both bits flipped
+    order_id = case.order_id()
+    case.inject(s, 0, *bits)
+    case.add(instrument, order_id, case.base(instrument) + 9, 100)
+    case.injected()
+    case.apb_read(occupancy, value=1)
+
+    # Partial cancel reads the word and drops it
+    case.partial(instrument, order_id, 40)
+    case.wait_idle()
+    case.apb_read(vm.slice_register(s, vm.SREG_ECC_DOUBLE), value=1)
+    case.apb_read(vm.REG_STALE)
+    case.apb_read(occupancy, value=0)
+
+    # Enable of the instrument takes the lost word back
+    case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable & ~(1 << instrument))
+    case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable | 1 << instrument)
+    case.poll(vm.REG_INSTR_BUSY, 0, vm.MASK32)
+    case.apb_read(occupancy, value=0)
+    case.apb_write(vm.REG_STALE, vm.MASK32)
 
 
 def case_resets():
