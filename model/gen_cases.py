@@ -413,6 +413,24 @@ def stacked_ids(indices):
     return ids
 
 
+def steer_add(case, slice_index, order_id, way, keep):
+    """Adds orders of another instrument of the slice until the next add of
+    order_id takes the given way, which the way choice's LFSR decides."""
+    slice_ = case.block.slices[slice_index]
+    instrument = 8 * slice_index + 4
+    while True:
+        free = [w for w, index in vm.candidate_slots(order_id) if slot_free(case, slice_index, (w, index))]
+        if free[(slice_.add_lfsr & 0xF) % len(free)] == way:
+            return
+        padding = case.order_id()
+        slots = vm.candidate_slots(padding)
+        if any(slot in keep or (slot[0], slot[1] ^ 0x80) in keep for slot in slots):
+            continue
+        if not all(slot_free(case, slice_index, slot) for slot in slots):
+            continue
+        case.add(instrument, padding, 45, 3)
+
+
 def slot_free(case, slice_index, slot):
     slice_ = case.block.slices[slice_index]
     way, index = slot
@@ -821,7 +839,8 @@ def case_own():
                 taken.update(slots)
         case.wait_idle()
         for group in groups:
-            for order_id in group:
+            for way, order_id in enumerate(group):
+                steer_add(case, s, order_id, way, taken)
                 case.add(instrument, order_id, 40, 0x12D)
         case.register(instrument, mine, case.handle())
         case.wait_idle()

@@ -317,6 +317,22 @@ class OwnEntry:
         return (self.state, reported_ahead(self.ahead))
 
 
+# Way choice of an add: the low four bits r of a 16-bit LFSR (x^16 + x^15 +
+# x^13 + x^4 + 1, shifted left, seeded at reset) pick free way number r mod n
+# of the n free ways in way order. The register steps after every add that
+# takes a way.
+ADD_LFSR_SEED = 0xACE1
+
+
+def lfsr_next(state):
+    feedback = (state >> 15 ^ state >> 14 ^ state >> 12 ^ state >> 3) & 1
+    return ((state << 1) | feedback) & 0xFFFF
+
+
+def pick_way(free, random):
+    return free[(random & 0xF) % len(free)]
+
+
 class Slice:
     def __init__(self, index, own_entries):
         self.index = index
@@ -328,6 +344,7 @@ class Slice:
         self.epoch = [0] * LOCAL_INSTRUMENTS
         self.entries = []
         self.inject = None
+        self.add_lfsr = ADD_LFSR_SEED
         self.resident = {}
         self.counters = {name: 0 for name in SLICE_COUNTERS.values()}
 
@@ -453,13 +470,14 @@ class Block:
     def _place(self, slice_, order, instrument, marks):
         """Stores a new order in a free candidate slot, else the stash.
         Returns False when the add is lost."""
-        free = None
+        free = []
         for way, index in candidate_slots(order["id"]):
             data = self._read_slot(slice_, way, index, instrument, marks)
-            if free is None and not self._live(slice_, data):
-                free = (way, index)
-        if free is not None:
-            self._store(slice_, free, order)
+            if not self._live(slice_, data):
+                free.append((way, index))
+        if free:
+            self._store(slice_, pick_way(free, slice_.add_lfsr), order)
+            slice_.add_lfsr = lfsr_next(slice_.add_lfsr)
             return True
         if len(slice_.stash) >= STASH_ENTRIES:
             return False

@@ -145,6 +145,7 @@ module book_slice
   logic [INSTRUMENTS-1:0] enabled;
   logic [INSTRUMENTS-1:0] hold;
   logic                   enable_request;
+  logic                   enable_waiting;
   logic [2:0]             enable_inst;
   logic                   enable_issued;
   logic                   enable_commit;
@@ -181,6 +182,7 @@ module book_slice
     .enabled          (enabled),
     .hold             (hold),
     .enable_request   (enable_request),
+    .enable_waiting   (enable_waiting),
     .enable_inst      (enable_inst),
     .enable_issued    (enable_issued),
     .enable_commit    (enable_commit),
@@ -282,6 +284,7 @@ module book_slice
     .enabled           (enabled),
     .hold              (hold),
     .enable_request    (enable_request),
+    .enable_waiting    (enable_waiting),
     .enable_inst       (enable_inst),
     .enable_issued     (enable_issued),
     .enable_commit     (enable_commit),

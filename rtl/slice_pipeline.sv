@@ -29,6 +29,7 @@ module slice_pipeline
   input  logic [INSTRUMENTS-1:0] enabled,
   input  logic [INSTRUMENTS-1:0] hold,
   input  logic                   enable_request,
+  input  logic                   enable_waiting,
   input  logic [2:0]             enable_inst,
   output logic                   enable_issued,
   output logic                   enable_commit,
@@ -136,8 +137,56 @@ module slice_pipeline
     return word[ORD_GEN_LSB +: 6];
   endfunction
 
+  // One of the ways set in mask, chosen by random among them
+  function automatic logic [3:0] pick_way(input logic [3:0] mask, input logic [3:0] random);
+    logic [2:0] count;
+    logic [1:0] rank;
+    logic [1:0] seen;
+    logic [3:0] pick;
+    count = 3'(mask[0]) + 3'(mask[1]) + 3'(mask[2]) + 3'(mask[3]);
+    case (count)
+      3'd2: rank = {1'b0, random[0]};
+      3'd3: rank = 2'(random % 4'd3);
+      3'd4: rank = random[1:0];
+      default: rank = 2'd0;
+    endcase
+    seen = 2'd0;
+    pick = 4'd0;
+    for (int w = 0; w < WAYS; w++) begin
+      if (mask[w]) begin
+        pick[w] = seen == rank;
+        seen = seen + 2'd1;
+      end
+    end
+    return pick;
+  endfunction
+
   // Instrument epochs
   logic [1:0] epoch [INSTRUMENTS];
+
+  // Random way choice, from two maximal-length LFSRs. The adds' register
+  // steps only when an add takes a way, so the choices follow from the order
+  // of the adds alone and the reference model can make the same ones. The
+  // relocator's runs free.
+  logic [15:0] add_lfsr;
+  logic [15:0] relocate_lfsr;
+  logic        add_step;
+
+  function automatic logic [15:0] lfsr_next(input logic [15:0] state);
+    return {state[14:0], state[15] ^ state[14] ^ state[12] ^ state[3]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      add_lfsr <= 16'hACE1;
+      relocate_lfsr <= 16'hACE1;
+    end else begin
+      relocate_lfsr <= lfsr_next(relocate_lfsr);
+      if (add_step) begin
+        add_lfsr <= lfsr_next(add_lfsr);
+      end
+    end
+  end
 
   // Stage registers
 
@@ -244,9 +293,10 @@ module slice_pipeline
   logic [CODE_W-1:0] s6_code;
   logic [1:0]        s6_reserve;
 
-  // Stash
+  // Stash, with the way each displaced word came from
   logic [15:0]       stash_valid;
   logic [WORD_W-1:0] stash_word [STASH_ENTRIES];
+  logic [2:0]        stash_from [STASH_ENTRIES];
   logic [15:0]       stash_occupied;
 
   always_comb begin
@@ -418,7 +468,8 @@ module slice_pipeline
     relocate_op.slot = {4'd0, relocate_entry};
   end
 
-  // Selection: replay, enable, notify, event, then relocator and scrubber
+  // Selection: replay, enable, notify, event, then relocator and scrubber,
+  // with the scrubber ahead of notifies and events while an enable waits
   logic can_issue;
   logic issue_valid;
   op_t  issue_op;
@@ -434,6 +485,22 @@ module slice_pipeline
   assign can_issue = slot && !own_busy && !walking;
   assign want_relocate = relocate_any;
   assign want_scrub = scrub_active && !scrub_issued_all;
+
+  // While an enable waits for its instrument's old epoch to be retired, the
+  // scrubber takes every second open slot ahead of notifies and events, so
+  // that a busy feed cannot hold the enable, and the APB with it, for long.
+  logic scrub_turn;
+  logic scrub_first;
+
+  assign scrub_first = enable_waiting && want_scrub && scrub_turn;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      scrub_turn <= 1'b0;
+    end else if (can_issue && (replay_count == 2'd0)) begin
+      scrub_turn <= enable_waiting && !scrub_turn;
+    end
+  end
 
   always_comb begin
     take_replay = 1'b0;
@@ -455,6 +522,8 @@ module slice_pipeline
         take_replay = 1'b1;
       end else if (enable_request) begin
         take_enable = 1'b1;
+      end else if (scrub_first) begin
+        take_scrub = 1'b1;
       end else if (nt_valid) begin
         take_notify = 1'b1;
       end else if (ev_go) begin
@@ -854,7 +923,9 @@ module slice_pipeline
     end
   end
 
-  // Free slots for an add: lowest free way, else lowest free stash entry
+  // Free slots for an add: a random free way, else the lowest free stash
+  // entry. Taking the lowest free way packed structured id sets (sequential
+  // ids, say) into the low ways, so adds reached the stash well below 75%.
   logic       free_way_any;
   logic [3:0] free_way;
   logic       free_entry_any;
@@ -862,14 +933,9 @@ module slice_pipeline
 
   assign free_way_any = !(&way_occupied);
   assign free_entry_any = !(&entry_occupied);
+  assign free_way = pick_way(~way_occupied, (s3_op.kind == KIND_RELOCATE) ? relocate_lfsr[3:0] : add_lfsr[3:0]);
 
   always_comb begin
-    free_way = 4'd0;
-    for (int w = WAYS - 1; w >= 0; w--) begin
-      if (!way_occupied[w]) begin
-        free_way = 4'd1 << w;
-      end
-    end
     free_entry = 4'd0;
     for (int e = STASH_ENTRIES - 1; e >= 0; e--) begin
       if (!entry_occupied[e]) begin
@@ -878,11 +944,15 @@ module slice_pipeline
     end
   end
 
-  // Relocation victim when every candidate way is full
-  logic [1:0] victim_next;
+  // Relocation victim when every candidate way is full: a random way, other
+  // than the one the entry's word was displaced from, so that a word does
+  // not go straight back and push out the word that displaced it
+  logic [2:0] check_from;
+  logic [3:0] victim_allowed;
   logic [3:0] victim_way;
 
-  assign victim_way = 4'd1 << victim_next;
+  assign victim_allowed = check_from[2] ? ~(4'd1 << check_from[1:0]) : 4'hF;
+  assign victim_way = pick_way(victim_allowed, relocate_lfsr[3:0]);
 
   // Event decode
   logic        is_event;
@@ -1019,6 +1089,7 @@ module slice_pipeline
   assign check_from_z = s5_stash_write && (s5_stash_entry == check_entry);
   assign check_occupied = check_from_z ? (s5_held[ORD_VALID] && (word_epoch(s5_held) == epoch[word_inst(s5_held)])) : stash_occupied[check_entry];
   assign check_word = check_from_z ? s5_held : stash_word[check_entry];
+  assign check_from = check_from_z ? 3'd0 : stash_from[check_entry];
   assign relocate_held = check_occupied && (word_id(check_word) == s3_op.id) && (word_inst(check_word) == s3_op.inst);
 
   // S3 to S4
@@ -1062,12 +1133,8 @@ module slice_pipeline
   always_ff @(posedge clk) begin
     if (rst) begin
       s4_valid <= 1'b0;
-      victim_next <= 2'd0;
     end else begin
       s4_valid <= s3_valid;
-      if (s3_valid && displace) begin
-        victim_next <= victim_next + 2'd1;
-      end
     end
   end
 
@@ -1392,6 +1459,20 @@ module slice_pipeline
     end
   end
 
+  logic [1:0] s4_target_index;
+
+  assign s4_target_index = {s4_target_way[3] || s4_target_way[2], s4_target_way[3] || s4_target_way[1]};
+
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < STASH_ENTRIES; e++) begin
+      if (rst) begin
+        stash_from[e] <= 3'd0;
+      end else if (stash_load[e]) begin
+        stash_from[e] <= s5_stash_write ? 3'd0 : {1'b1, s4_target_index};
+      end
+    end
+  end
+
   // Replay queue
 
   logic younger_replays;
@@ -1515,14 +1596,23 @@ module slice_pipeline
 
   // Credits
 
+  // A modify sends its old level's update from S6 and its new level's one
+  // cycle later, so the second unit of its reservation is held a cycle longer.
+  logic lvl_release_late;
+  logic [3:0] lvl_release;
+
+  assign lvl_release = {3'd0, s6_valid && (s6_reserve != 2'd0)} + {3'd0, lvl_release_late};
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      lvl_credits <= 4'd8;
+      lvl_credits <= 4'(LEVEL_QUEUE_DEPTH);
       lvl_reserved <= 4'd0;
-      qpos_credits <= 4'd8;
+      lvl_release_late <= 1'b0;
+      qpos_credits <= 4'(QPOS_QUEUE_DEPTH);
     end else begin
       lvl_credits <= lvl_credits + {3'd0, lvl_credit} - {3'd0, lvl_sent};
-      lvl_reserved <= lvl_reserved + ((take_event && !ev_discard) ? {2'd0, ev_reserve} : 4'd0) - (s6_valid ? {2'd0, s6_reserve} : 4'd0);
+      lvl_reserved <= lvl_reserved + ((take_event && !ev_discard) ? {2'd0, ev_reserve} : 4'd0) - lvl_release;
+      lvl_release_late <= s6_valid && (s6_reserve == 2'd2);
       qpos_credits <= qpos_credits + {3'd0, qpos_credit} - {3'd0, qpos_sent};
     end
   end
@@ -1607,9 +1697,7 @@ module slice_pipeline
   logic [10:0] table_count [INSTRUMENTS];
   logic [INSTRUMENTS-1:0] count_up;
   logic [INSTRUMENTS-1:0] count_down;
-  logic [WORD_W-1:0] dropped_word;
-
-  assign dropped_word = writeback_raw[WORD_W-1:0];
+  assign add_step = commit && s4_add_way;
 
   always_comb begin
     count_up = '0;
@@ -1623,10 +1711,18 @@ module slice_pipeline
     if (early_commit && s4_displace) begin
       count_down[word_inst(s4_word)] = 1'b1;
     end
-    if (writeback_done && writeback_double && dropped_word[ORD_VALID] && (word_epoch(dropped_word) == epoch[word_inst(dropped_word)])) begin
-      count_down[word_inst(dropped_word)] = 1'b1;
-    end
   end
+
+  // A double error may have hit the dropped word's instrument, valid or epoch
+  // bits, so the word is counted as lost to the slice rather than taken off an
+  // instrument. An enable takes back losses up to the count it clears.
+  logic        lost_inc_q;
+  logic [10:0] lost_count;
+  logic [10:0] enable_count;
+  logic [10:0] lost_back;
+
+  assign enable_count = table_count[s4_op.inst];
+  assign lost_back = (lost_count < enable_count) ? lost_count : enable_count;
 
   // The counts move one edge after the commit, so the commit's late decision
   // only loads two flops per instrument. An enable of the same instrument
@@ -1638,9 +1734,19 @@ module slice_pipeline
     if (rst) begin
       count_up_q <= '0;
       count_down_q <= '0;
+      lost_inc_q <= 1'b0;
     end else begin
       count_up_q <= count_up;
       count_down_q <= count_down;
+      lost_inc_q <= writeback_done && writeback_double;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lost_count <= 11'd0;
+    end else begin
+      lost_count <= lost_count + {10'd0, lost_inc_q} - (enable_now ? lost_back : 11'd0);
     end
   end
 
@@ -1664,6 +1770,8 @@ module slice_pipeline
 
   logic [10:0] table_sum;
   logic [4:0]  stash_sum;
+  logic [11:0] resident;
+  logic [11:0] resident_q;
 
   always_comb begin
     table_sum = 11'd0;
@@ -1674,14 +1782,17 @@ module slice_pipeline
     for (int e = 0; e < STASH_ENTRIES; e++) begin
       stash_sum = stash_sum + {4'd0, stash_occupied[e]};
     end
+    resident = {1'b0, table_sum} + {7'd0, stash_count};
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      resident_q <= 12'd0;
       occupancy <= 11'd0;
       stash_count <= 5'd0;
     end else begin
-      occupancy <= table_sum + {6'd0, stash_count};
+      resident_q <= resident;
+      occupancy <= (resident_q > {1'b0, lost_count}) ? 11'(resident_q - {1'b0, lost_count}) : 11'd0;
       stash_count <= stash_sum;
     end
   end

@@ -21,6 +21,7 @@ module slice_registers
   output logic [INSTRUMENTS-1:0] hold,
 
   output logic        enable_request,
+  output logic        enable_waiting,
   output logic [2:0]  enable_inst,
   input  logic        enable_issued,
   input  logic        enable_commit,
@@ -84,6 +85,7 @@ module slice_registers
 
   assign next_bit = to_enable & (~to_enable + 1'b1);
   assign enable_request = (|to_enable) && !(|(next_bit & retire_pending)) && !(|in_flight);
+  assign enable_waiting = |(next_bit & retire_pending);
 
   always_comb begin
     enable_inst = 3'd0;

@@ -141,7 +141,7 @@ module spine_slice_port
 
   spine_output_queue #(
     .WIDTH(LVL_STALE - 2),
-    .DEPTH(8)
+    .DEPTH(LEVEL_QUEUE_DEPTH)
   ) u_level_queue (
     .clk(clk),
     .rst_n(rst_n),
@@ -161,7 +161,7 @@ module spine_slice_port
 
   spine_output_queue #(
     .WIDTH(QPOS_STATE_LSB + 2),
-    .DEPTH(8)
+    .DEPTH(QPOS_QUEUE_DEPTH)
   ) u_qpos_queue (
     .clk(clk),
     .rst_n(rst_n),

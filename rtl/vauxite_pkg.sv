@@ -29,6 +29,12 @@ package vauxite_pkg;
   localparam int LINST_W = 3;
   localparam int EPOCH_W = 2;
 
+  // Spine queues next to each slice's outputs, and the slice's credits
+  // for them. Eleven level entries let a slice take a price-changing modify
+  // every two cycles while its first updates' credits are on their way back.
+  localparam int LEVEL_QUEUE_DEPTH = 11;
+  localparam int QPOS_QUEUE_DEPTH = 8;
+
   // Top-level event layout
   localparam int EV_W = 144;
   localparam int EV_OP_LSB = 0;
