@@ -2,7 +2,7 @@ Vauxite-OB integration notes
 ============================
 
 Vauxite-OB is delivered to the chip as one hard block, ``vauxite_ob``,
-340 x 364 um in ASAP7. It takes the normalized feed from the feed decoder
+449.118 x 364.23 um in ASAP7. It takes the normalized feed from the feed decoder
 below it, and sends level and queue-position updates to the trigger block
 above it. Notifies of our own orders come from the order gateway across the
 die and enter at the top edge. Inside, the hardened partition ``book_slice``
@@ -52,14 +52,14 @@ Pins
    * - bottom
      - ``ev_valid``, ``ev_data``, ``ev_ready``, ``clk``, ``rst_n``,
        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - M5 and M7, within the spine's 40 um
+     - M5, within the spine's 40 um
    * - top
      - ``own_valid``, ``own_data``, ``lvl_valid``, ``lvl_data``,
        ``qpos_valid``, ``qpos_data``
-     - M5 and M7, within the spine's 40 um
+     - M5, within the spine's 40 um
    * - left
      - ``pclk``, ``presetn`` and the ``apb_*`` ports
-     - M4 and M6, in the 12 um channel between the left slices
+     - M4, in the 12 um channel between the left slices
 
 The right edge has no pins. The top level routes up to M7, and M8 and M9
 carry power only.
@@ -68,10 +68,15 @@ Clocks and resets
 -----------------
 
 ``clk`` runs at 1.111 ns and ``pclk`` at 10 ns, asynchronous to each other.
-The insertion delay from the ``clk`` pin to the block's registers is about
-510 ps and at most 595 ps. The port budgets below count from the mean clock
-arrival at those registers, so the chip's tree should deliver ``clk`` to this
-pin that much earlier than to the neighbours' registers.
+The specification allows at most 595 ps of insertion delay from the ``clk``
+pin to the block's registers. The latest layout of the whole block (run r21,
+the top on r20's slice) misses that at SS, where its registers see ``clk``
+between 501.8 and 711.7 ps (mean arrivals) and the latest at 755.5 ps. Spine
+registers span 524.2 to 711.7 ps and slice registers 501.8 to 626.1 ps. That
+run measured SS alone, so no TT or FF figure exists. The port budgets below
+count from the mean clock arrival at the block's registers, so the chip's
+tree should deliver ``clk`` to this pin earlier than to the neighbours'
+registers by that delay.
 
 Both resets are active low and asynchronous at the pins. Hold each low for at
 least four cycles of its clock with the clock running. After reset:

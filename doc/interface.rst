@@ -45,7 +45,9 @@ ports are on ``pclk``.
    * - ``own_valid``
      - in
      - top
-     - notify strobe, one notify per cycle at most, no back-pressure
+     - notify strobe, one notify per cycle at most, no back-pressure. A
+       notify can overtake events of its slice taken before it that have
+       not issued, so their order is free
    * - ``own_data[111:0]``
      - in
      - top
@@ -212,7 +214,8 @@ Queue-position update (``qpos_data``)
    * - [47:16]
      - ahead quantity
      - rounded to the nearest integer, halves up; all ones where the
-       position is unknown (order outside the price window)
+       position is unknown (order outside the price window); free in a
+       closed update
    * - [49:48]
      - state
      - 0 waiting, 1 active, 2 estimated, 3 closed
@@ -225,7 +228,8 @@ APB registers
 
 Every register is 32 bits. A read of a reserved bit returns 0. An access to an
 address that is not listed, or any access while the core is in reset,
-completes with ``apb_pslverr`` high, read data 0 and no effect.
+completes with ``apb_pslverr`` high, read data 0 and no effect. A write to a
+read-only register is ignored and completes without error.
 
 .. list-table::
    :header-rows: 1
@@ -265,7 +269,11 @@ completes with ``apb_pslverr`` high, read data 0 and no effect.
        ``slice``, [4] ``double``, [14:8] ``bit_a``, [22:16] ``bit_b``. The
        next word of that kind written by an event in that slice is stored
        with bit ``bit_a`` inverted, and ``bit_b`` too when ``double`` is
-       set. ``arm`` reads 1 until the injection has been made
+       set. ``arm`` reads 1 until the injection has been made. ``bit_a``
+       and ``bit_b`` must name a bit of the stored code: 0 to 124 in an
+       order word, 0 to 56 in a level word. A read returns the ``INJECT``
+       register of the slice that the last write of ``ECC_INJECT`` named,
+       with that slice field
    * - 0x014
      - ``INSTR_BUSY``
      - RO
@@ -538,7 +546,10 @@ slice, so a transfer across the edge takes one cycle.
        read data
    * - ``stale_set[7:0]``
      - out
-     - one-cycle pulse per local instrument that an event marks stale
+     - one-cycle pulse per local instrument that an event marks stale. An
+       event that marks an instrument for two reasons, such as a double
+       error in its own order word and the not-found replay that follows,
+       can pulse its bit twice
    * - ``init_done``
      - out
      - high once the order-table walk after reset has finished

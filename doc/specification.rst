@@ -97,7 +97,16 @@ Events
 The spine registers each event at the bottom edge, picks its slice from
 instrument bits [4:3] and passes it to that slice's four-entry event queue.
 A slice takes one event or notify every two cycles. A notify waiting for a
-slice goes ahead of an event waiting for it.
+slice goes ahead of an event waiting for it. A notify can therefore overtake
+events of its slice that were taken before it and have not yet issued, and
+the order between them is free. Events of an instrument taken before a write
+of its ``INSTR_ENABLE`` bit completes are handled under either the old or the
+new setting.
+
+Order ids are unique within an instrument, and one id may rest on two
+instruments of a slice. An add of an id already present, and a modify,
+cancel, partial cancel or execute, refer to the id within the event's
+instrument.
 
 Each slice keeps up to 1,024 orders in a four-way skewed hash table (one
 ``fakeram_256x128`` per way) plus a 16-entry stash in flops, and one level bank
@@ -156,9 +165,11 @@ instrument, side and order id:
   with unknown position (ahead all ones), until the order is modified into
   the window.
 
-A register notify that finds no free entry is refused and counted in
-``OWN_FULL``. A release notify finds the entry by handle, sends an update with
-state closed and frees the entry.
+A register notify sends an update with the entry's starting state and
+ahead. A register notify must not name an order, or a handle, that an entry
+in use already has. A register notify that finds no free entry is refused and
+counted in ``OWN_FULL``. A release notify finds the entry by handle, sends an
+update with state closed and frees the entry.
 
 When an own order joins a level (its add, or a modify that moves it), the
 level's generation is incremented, saturating at 63, and the entry takes the
@@ -174,13 +185,14 @@ position.
 Ahead is held with six fraction bits (units of 1/64). Effects at the level of
 an entry, on every matching entry at once:
 
-* An execution of another order reduces ahead by the executed quantity.
+* An execution of another order reduces ahead by the executed quantity, at
+  most that order's quantity.
 * A cancel, partial cancel, or the leaving part of a modify, of an order
   known to be ahead reduces ahead by the quantity removed. Of an order known
   to be behind, it changes nothing.
 * The same of an order of unknown position applies the pro-rata rule below.
-* An execution of the own order sets ahead to 0. Its full execution or
-  cancel closes the entry, which is freed once the closed update is sent. A
+* An execution of the own order sets ahead to 0, except outside the window,
+  where ahead stays unknown. Its full execution or cancel closes the entry, which is freed once the closed update is sent. A
   partial cancel of the own order changes nothing.
 
 Pro-rata rule. With q the quantity removed, T the level total before the
@@ -192,6 +204,9 @@ lies in [1/2, 1), and
   rounded to nearest, in 32..64
 * R = floor((A * m + 2^(e+5)) / 2^(e+6)), the reduction rounded to nearest
 * A becomes max(A - R, 0).
+
+After a double error in the level word, T is taken as zero too, so ahead
+becomes 0.
 
 The reduction is thus accurate to 1/64 of itself before rounding, for small
 cancels too, and ahead keeps fractions between events, so a run of small
@@ -271,8 +286,11 @@ the event waits one cycle at the head of the slice's input buffer.
        odd edges and reads on even ones. Copy the own-entry output register
      - SRAM (write edge), queue-position output register
 
-A close that commits in cycle 4 goes into the own-entry output register at
-the end of that cycle, one cycle ahead of other own-entry changes.
+A close by a cancel, or by a partial cancel of the whole order, commits in
+cycle 4 and goes into the own-entry output register at the end of that
+cycle, one cycle ahead of other own-entry changes. A close by an execution of
+the own order in the window also sets ahead to 0, so it follows the other
+own-entry changes.
 
 A cancel of unknown position uses the shared pro-rata unit. From cycle 5 it
 normalizes q and T, forms the rounded quotient m in radix-4 steps, and
@@ -355,10 +373,16 @@ figure with the issue slot closed.
      - 11
      - 12
      - 4
-   * - queue-position update that closes an own entry
+   * - queue-position update that closes an own entry by a cancel or a
+       partial cancel
      - 10
      - 11
      - 5
+   * - queue-position update that closes an own entry by an execution of
+       the own order in the window
+     - 11
+     - 12
+     - 4
    * - queue-position update, known position, execution or join
      - 11
      - 12
@@ -451,7 +475,10 @@ replayed in order. A double error in an order word writes that word back as
 invalid and marks stale as above. A double error in a level word marks the
 instrument stale and the level is rewritten from the event's result with the
 erroneous operand taken as zero. ``ECC_CORRECTED`` and ``ECC_DOUBLE`` count
-them.
+them. An event whose own order word has a double error then proceeds as if
+its order were not found. A single error that the relocator or the scrubber
+meets first leaves the data right, and whether ``ECC_CORRECTED`` counts it is
+free.
 
 Resets
 ------
@@ -464,8 +491,9 @@ discarded with all other state. ``ev_ready`` is low from E3 and stays low
 after the reset until every slice has walked its order table (256 cycles),
 and own-order notifies are ignored from E3 until the spine leaves reset. While
 the core is in reset, an APB access completes with an error and no effect.
-Notifies taken during the walk are registered as waiting. Output strobes are
-low during reset. The pclk domain keeps working.
+Let R1 be the first rising edge of ``clk`` that samples ``rst_n`` high.
+Notifies are taken from R3. Notifies taken during the walk are registered as
+waiting. Output strobes are low during reset. The pclk domain keeps working.
 
 ``presetn`` resets the APB bridge alone. While it is low, ``apb_pready`` is
 low. An access whose request had already crossed to the core takes effect
@@ -611,9 +639,8 @@ Layers are split by level:
 A slice has 445 pins, all on its spine edge. The 176 um edge offers 3,666 M4
 tracks and 2,750 M6 tracks, so the pins use about one track in fifteen. The
 top's pins sit within the spine's 40 um on the bottom and top edges, on M5
-and M7 (1,458 tracks), and in the left channel on M4 and M6 (437 tracks).
-The 275 pins of the top edge and the 83 APB pins each use about one track in
-five.
+(833 tracks), and in the left channel on M4 (248 tracks). The 275 pins of
+the top edge and the 83 APB pins each use about one track in three.
 
 The spine's buses cross the keep-out on M5 and M7. About 450 signals run
 past it (the dispatch bus with its 111 bits and four valids, the merge
