@@ -29,6 +29,7 @@ module vauxite_tb;
   localparam logic [7:0] CMD_APB_JOIN = 8'h10;
   localparam logic [7:0] CMD_WAIT_READY = 8'h11;
   localparam logic [7:0] CMD_APB_RANGE = 8'h12;
+  localparam logic [7:0] CMD_APB_TIMED_WRITE = 8'h13;
   localparam logic [7:0] CMD_END = 8'hFF;
 
   localparam logic [31:0] STIM_MAGIC = 32'h56415558;
@@ -144,7 +145,7 @@ module vauxite_tb;
 
   // APB state
   bit apb_lock;
-  bit apb_reset_done;
+  bit apb_thread_done;
   int preset_edges;
 
   // Measurement
@@ -522,7 +523,44 @@ module vauxite_tb;
     apb_expect(12'h008, enable_value, '1, 1'b0, 1'b0);
     apb_expect(12'h004, 32'h1, '1, 1'b0, 1'b0);
     apb_lock = 1'b0;
-    apb_reset_done = 1'b1;
+    apb_thread_done = 1'b1;
+  endtask
+
+  // APB write on its own thread that must complete within a number of clk cycles
+  task automatic apb_timed_write(input logic [11:0] address, input logic [31:0] value, input bit error_expected,
+                                 input int deadline);
+    longint start;
+    apb_claim();
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = address;
+    apb_pwdata = value;
+    start = cycle;
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    while (!apb_pready) begin
+      @(negedge pclk);
+      if (cycle - start > longint'(deadline)) begin
+        fail($sformatf("APB write of %h to %h not complete %0d cycles after its setup phase (limit %0d)",
+                       value, address, cycle - start, deadline));
+      end
+    end
+    if (apb_pslverr != error_expected) begin
+      fail($sformatf("APB write of %h to %h: error %0d, expected %0d", value, address, apb_pslverr,
+                     error_expected));
+    end
+    $display("APB write of %h to %h completed %0d cycles after its setup phase", value, address, cycle - start);
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_lock = 1'b0;
+    for (int slice_index = 0; slice_index < 4; slice_index++) begin
+      last_activity[slice_index] = cycle;
+    end
+    apb_thread_done = 1'b1;
   endtask
 
   // Waits until every issued update has left and the outputs stay quiet
@@ -697,15 +735,25 @@ module vauxite_tb;
       end
 
       CMD_APB_RESET: begin
-        apb_reset_done = 1'b0;
+        apb_thread_done = 1'b0;
         fork
           apb_reset_scenario(data[31:0], int'(arg));
         join_none
         @(negedge clk);
       end
 
+      CMD_APB_TIMED_WRITE: begin
+        issued[0] += expected_count[0][pc];
+        issued[1] += expected_count[1][pc];
+        apb_thread_done = 1'b0;
+        fork
+          apb_timed_write(arg[11:0], data[31:0], data[32], int'(data[95:64]));
+        join_none
+        @(negedge clk);
+      end
+
       CMD_APB_JOIN: begin
-        while (!apb_reset_done) begin
+        while (!apb_thread_done) begin
           @(negedge clk);
         end
       end
@@ -722,6 +770,9 @@ module vauxite_tb;
         end
         ratio = real'(cycle - measure_cycle) / real'(accepted_count - measure_count);
         $display("FIGURE slice_cycles_per_event %0.2f", ratio);
+        if (arg != 0 && ratio > real'(arg) / 100.0) begin
+          fail($sformatf("%0.3f cycles per event in the measured window, above %0.2f", ratio, real'(arg) / 100.0));
+        end
       end
 
       CMD_LATENCY_FIGURES: begin
@@ -790,7 +841,7 @@ module vauxite_tb;
     event_taken = 1'b0;
     notify_stamp = -1;
     apb_lock = 1'b0;
-    apb_reset_done = 1'b0;
+    apb_thread_done = 1'b0;
     preset_edges = 0;
     measure_cycle = 0;
     measure_count = 0;
