@@ -31,6 +31,7 @@ CMD_READY_MARK = 0x0F
 CMD_APB_JOIN = 0x10
 CMD_WAIT_READY = 0x11
 CMD_APB_RANGE = 0x12
+CMD_APB_TIMED_WRITE = 0x13
 CMD_END = 0xFF
 
 STIM_MAGIC = 0x56415558
@@ -49,6 +50,10 @@ EXPECT_DEPTH = 32768
 # Idle cycles of a slice before the bench times its next event
 # (QUIET_WINDOW in the bench)
 QUIET_CYCLES = 48
+
+# Longest wait of an enable for the retirement of its older epoch, in cycles
+# of clk, under any legal feed
+ENABLE_WAIT_CYCLES = 2400
 
 
 # Own-order entries per slice that the cases are made for
@@ -160,6 +165,15 @@ class Case:
         if fenced and not quiet:
             self.wait_idle()
         return error
+
+    def apb_timed_write(self, address, data, cycles):
+        """Writes a register on a thread of its own while the commands
+        after it go on. The write must complete within the given cycles of
+        clk, and CMD_APB_JOIN waits for it."""
+        error, updates = self.block.apb_write(address, data)
+        cause = self.command(CMD_APB_TIMED_WRITE, 0, address,
+                             data & vm.MASK32 | int(error) << 32 | cycles << 64)
+        self.expect(cause, updates)
 
     def apb_read(self, address, value=None, mask=None, error=None):
         model_error, model_value, model_mask = self.block.apb_read(address)
@@ -1861,11 +1875,57 @@ def case_enable():
         case.cancel(instrument, order_id)
     case.wait_idle()
 
+    enable_under_feed(case)
+
     # The scrubber may or may not count what it corrects
     for s in range(vm.SLICES):
         case.apb_write(vm.slice_register(s, vm.SREG_ECC_CORRECTED), 0)
     case.counters()
     case.write()
+
+
+def enable_under_feed(case):
+    """An enable written while its older epoch is still being retired and
+    the slice takes an event every two cycles. Such a feed leaves the
+    scrubber no idle slot, so the write completes in time only if the
+    scrubber gets slots of its own. The old orders are then added again, and
+    any word left unretired shows as a duplicate."""
+    rng = case.rng
+    instrument = 3
+    feeder = 4
+    enabled = case.block.enable
+    disabled = enabled & ~(1 << instrument)
+    old = [case.order_id() for _ in range(200)]
+    for order_id in old:
+        case.add(instrument, order_id, rng.randint(0, 127), rng.randint(1, 99))
+    case.wait_idle()
+
+    # Retirement of the old epoch starts, then the instrument is disabled again
+    case.apb_write(vm.REG_INSTR_ENABLE, disabled, quiet=True)
+    case.apb_write(vm.REG_INSTR_ENABLE, enabled, quiet=True)
+    case.apb_write(vm.REG_INSTR_ENABLE, disabled, quiet=True)
+
+    # At one event every two cycles, the 2,000 events after the write keep
+    # the feed going for at least 4,000 cycles, well past the limit.
+    book = []
+    for n in range(2400):
+        if n == 400:
+            case.apb_timed_write(vm.REG_INSTR_ENABLE, enabled, ENABLE_WAIT_CYCLES)
+        if len(book) < 16 or n % 2 == 1:
+            order_id = case.order_id()
+            case.add(feeder, order_id, rng.randint(0, 127), rng.randint(1, 99))
+            book.append(order_id)
+        else:
+            case.cancel(feeder, book.pop(0))
+    case.command(CMD_APB_JOIN)
+    case.wait_idle()
+
+    # Old words must all be retired
+    case.poll(vm.REG_INSTR_BUSY, 0, vm.MASK32)
+    for order_id in old:
+        case.add(instrument, order_id, rng.randint(0, 127), rng.randint(1, 99))
+    case.wait_idle()
+    case.apb_read(vm.REG_STALE)
 
 
 def case_notify():
