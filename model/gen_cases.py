@@ -55,6 +55,10 @@ QUIET_CYCLES = 48
 # of clk, under any legal feed
 ENABLE_WAIT_CYCLES = 2400
 
+# Cycles per event of a saturated slice, in hundredths, that a measured
+# window may take (argument of CMD_MEASURE_END)
+SATURATED_RATE_LIMIT = 202
+
 
 # Own-order entries per slice that the cases are made for
 own_entries = vm.OWN_ENTRIES
@@ -1632,7 +1636,8 @@ def case_capacity():
 
 def case_saturation():
     case = Case("saturation", 19, 80000)
-    case.configure(all_enabled())
+    case.configure(all_enabled() | 1 << 7)
+    modify_rate(case)
     rng = case.rng
     books = {0: [], 8: []}
     for instrument in books:
@@ -1695,6 +1700,34 @@ def case_saturation():
             case.execute(instrument, front, 3)
     case.wait_idle()
     case.write()
+
+
+def modify_rate(case):
+    """Price moves back to back in one slice, measured. Each makes two
+    level updates, which the level output takes at one per cycle, so the
+    slice must still take one event every two cycles."""
+    rng = case.rng
+    orders = []
+    for n in range(100):
+        instrument = n % vm.LOCAL_INSTRUMENTS
+        order_id = case.order_id()
+        case.add(instrument, order_id, case.base(instrument) + rng.randint(0, 127), rng.randint(1, 300))
+        orders.append((instrument, order_id))
+    case.wait_idle()
+
+    case.command(CMD_MEASURE_START)
+    for _ in range(1000):
+        instrument, order_id = rng.choice(orders)
+        base = case.base(instrument)
+        tick = case.resting(instrument)[order_id]["price"] - base
+        case.modify(instrument, order_id, base + rng.choice([t for t in range(128) if t != tick]),
+                    rng.randint(1, 300))
+    case.command(CMD_MEASURE_END, 0, SATURATED_RATE_LIMIT)
+    case.wait_idle()
+
+    for instrument, order_id in orders:
+        case.cancel(instrument, order_id)
+    case.wait_idle()
 
 
 def case_enable():
