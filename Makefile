@@ -79,6 +79,7 @@ TOP_ECO := $(TOP_WORK)/results/asap7/vauxite_ob/eco
 
 .PHONY: synth slice slice-synth slice-gp slice-place slice-cts slice-route slice-final slice-eco slice-vt slice-abstract
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco place bench ci signoff early check-floorplan bumps clean
+.PHONY: slice-credit
 
 # Synthesis of both levels
 synth: slice-synth top-synth
@@ -253,6 +254,13 @@ bench:
 	signoff run signoff/book_slice.toml --only lock,design,bench --out $(BUILD)/bench/book_slice
 	signoff run signoff/vauxite_ob.toml --only lock,design,bench --out $(BUILD)/bench/vauxite_ob
 
+# Level-update credits of the slice at its own ports, with Icarus. The bench
+# holds the slice's credit count, and SLICE_CREDITS=N runs it with another.
+SLICE_CREDITS ?=
+
+slice-credit:
+	scripts/slice_credit.sh $(if $(SLICE_CREDITS),-c $(SLICE_CREDITS)) -o $(BUILD)/slice_credit
+
 # Early constraint checks: the slice on its placed database, the top on its netlist
 early:
 	signoff run signoff/book_slice.toml --early $(SLICE_RESULTS)/3_3_place_gp.odb --out $(BUILD)/early/book_slice
@@ -263,7 +271,7 @@ early:
 # build/ci/. The slice's flow and the top's synthesis start at once; the
 # top's placement waits for the slice's abstract. The last line counts the
 # steps.
-CI_STEPS := model fourstate bench-slice bench-top slice-flow top-synth top-floorplan
+CI_STEPS := model fourstate slice-credit bench-slice bench-top slice-flow top-synth top-floorplan
 CI_LOGS := $(BUILD)/ci/logs
 .PHONY: $(addprefix ci-,$(CI_STEPS))
 
@@ -293,6 +301,9 @@ ci-model:
 
 ci-fourstate:
 	scripts/fourstate.sh -o $(BUILD)/ci/fourstate
+
+ci-slice-credit:
+	scripts/slice_credit.sh -o $(BUILD)/ci/slice_credit
 
 ci-bench-slice:
 	signoff run signoff/book_slice.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/ci/bench_book_slice
