@@ -319,8 +319,9 @@ class OwnEntry:
 
 # Way choice of an add: the low four bits r of a 16-bit LFSR (x^16 + x^15 +
 # x^13 + x^4 + 1, shifted left, seeded at reset) pick free way number r mod n
-# of the n free ways in way order. The register steps after every add that
-# takes a way.
+# of the n free ways in way order. With no way free, way r mod 4 is taken and
+# its order moves to the stash. The register steps after every add stored in
+# a way.
 ADD_LFSR_SEED = 0xACE1
 
 
@@ -483,8 +484,13 @@ class Block:
             return True
         if len(slice_.stash) >= STASH_ENTRIES:
             return False
-        slice_.stash.append(dict(order))
-        slice_.resident[(order["local"], order["id"])] = dict(order)
+        way, index = pick_way(candidate_slots(order["id"]), slice_.add_lfsr)
+        slice_.add_lfsr = lfsr_next(slice_.add_lfsr)
+        victim = unpack_order(ORDER_CODE.decode(slice_.ways[way][index])[1])
+        slice_.stash.append(victim)
+        slice_.table_count[victim["local"]] -= 1
+        self._store(slice_, (way, index), order)
+        slice_.table_count[order["local"]] += 1
         self._relocate(slice_)
         return True
 

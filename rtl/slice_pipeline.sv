@@ -244,7 +244,7 @@ module slice_pipeline
   logic              s4_target_stash;
   logic [3:0]        s4_target_entry;
   logic              s4_add_way;
-  logic              s4_add_stash;
+  logic              s4_add_displace;
   logic              s4_duplicate;
   logic              s4_overflow;
   logic              s4_not_found;
@@ -285,6 +285,9 @@ module slice_pipeline
   logic [6:0]        s5_word_tick;
   logic              s5_word_inwin;
   logic [1:0]        s5_reserve;
+  logic              s5_displace;
+  logic [WORD_W-1:0] s5_victim;
+  logic [1:0]        s5_victim_from;
 
   // S6
   logic              s6_valid;
@@ -739,15 +742,23 @@ module slice_pipeline
   logic              s2_displace_match;
   logic              s2_displaced;
 
+  logic [3:0]        displaced_entry;
+  logic [15:0]       displace_claim;
+
   assign s2_displace_match = s4_displace && (word_inst(s4_word) == s2_op.inst) && (word_id(s4_word) == s2_op.id);
   assign s2_displaced = early_commit && s2_displace_match;
+  assign displaced_entry = (s4_op.kind == KIND_RELOCATE) ? s4_op.slot[3:0] : s4_target_entry;
+
+  // An add that displaces fills its free entry only in S5, so the op behind
+  // it is told now that the entry is taken
+  assign displace_claim = (s4_valid && s4_add_displace) ? (16'd1 << s4_target_entry) : 16'd0;
 
   always_comb begin
     s2_stash_word = s2_displace_match ? s4_word : '0;
     for (int e = 0; e < STASH_ENTRIES; e++) begin
       logic resident;
       resident = stash_occupied[e] && (word_inst(stash_word[e]) == s2_op.inst) && (word_id(stash_word[e]) == s2_op.id);
-      s2_stash_match[e] = resident || (s2_displaced && (s4_op.slot[3:0] == 4'(e)));
+      s2_stash_match[e] = resident || (s2_displaced && (displaced_entry == 4'(e)));
       s2_stash_word = s2_stash_word | (resident ? stash_word[e] : '0);
     end
   end
@@ -792,7 +803,7 @@ module slice_pipeline
       s3_retire <= s2_retire;
       s3_tick <= s2_tick;
       s3_inwin <= s2_inwin;
-      s3_stash_occupied <= stash_occupied;
+      s3_stash_occupied <= stash_occupied | displace_claim;
       s3_stash_match <= s2_op.lookup ? s2_stash_match : 16'd0;
       s3_stash_word <= s2_stash_word;
       s3_stash_tick <= s2_stash_tick[6:0];
@@ -923,9 +934,12 @@ module slice_pipeline
     end
   end
 
-  // Free slots for an add: a random free way, else the lowest free stash
-  // entry. Taking the lowest free way packed structured id sets (sequential
-  // ids, say) into the low ways, so adds reached the stash well below 75%.
+  // Free slots for an add: a random free way. Where all four are full, the
+  // add takes a random way and moves its word to the lowest free stash
+  // entry, which is the relocator's first move made in the add's own slot.
+  // Taking the lowest free way, and leaving the whole walk to the relocator,
+  // sent structured id sets (sequential ids, say) into the stash well below
+  // 768 orders.
   logic       free_way_any;
   logic [3:0] free_way;
   logic       free_entry_any;
@@ -967,7 +981,7 @@ module slice_pipeline
   logic        modify_same;
   logic        modify_move;
   logic        add_way;
-  logic        add_stash;
+  logic        add_displace;
   logic        duplicate;
   logic        overflow;
   logic        not_found;
@@ -986,7 +1000,7 @@ module slice_pipeline
   assign modify_move = is_modify && hit && !same_price;
   assign duplicate = is_add && hit;
   assign add_way = is_add && !hit && free_way_any;
-  assign add_stash = is_add && !hit && !free_way_any && free_entry_any;
+  assign add_displace = is_add && !hit && !free_way_any && free_entry_any;
   assign overflow = is_add && !hit && !free_way_any && !free_entry_any;
   assign not_found = is_event && !is_add && !hit;
 
@@ -1061,7 +1075,7 @@ module slice_pipeline
   logic       o_read_only;
   logic [6:0] o_tick_pick;
 
-  assign o_want = (add_way || add_stash) ? s3_new_inwin : ((full || reduce || modify_down || modify_equal || modify_same || modify_move) && hit_inwin);
+  assign o_want = (add_way || add_displace) ? s3_new_inwin : ((full || reduce || modify_down || modify_equal || modify_same || modify_move) && hit_inwin);
   assign o_read_only = (s3_op.kind == KIND_REGISTER) && hit && hit_inwin;
   assign o_tick_pick = is_add ? s3_new_tick : hit_tick;
   assign o_read = s3_valid && (o_want || o_read_only);
@@ -1102,12 +1116,17 @@ module slice_pipeline
   assign displace = (s3_op.kind == KIND_RELOCATE) && !free_way_any;
   assign relocate_way = free_way_any ? free_way : victim_way;
 
+  logic [3:0]        add_victim_way;
+  logic [3:0]        displace_way;
   logic [WORD_W-1:0] victim_word;
+
+  assign add_victim_way = pick_way(4'hF, add_lfsr[3:0]);
+  assign displace_way = (s3_op.kind == KIND_RELOCATE) ? relocate_way : add_victim_way;
 
   always_comb begin
     victim_word = way_word[0];
     for (int w = 1; w < WAYS; w++) begin
-      if (relocate_way[w]) begin
+      if (displace_way[w]) begin
         victim_word = way_word[w];
       end
     end
@@ -1119,8 +1138,8 @@ module slice_pipeline
     target_entry = hit_entry;
     if (add_way) begin
       target_way = free_way;
-    end else if (add_stash) begin
-      target_stash = 1'b1;
+    end else if (add_displace) begin
+      target_way = add_victim_way;
       target_entry = free_entry;
     end else if (full || reduce || modify_down || modify_same || modify_move) begin
       target_way = hit_way;
@@ -1143,7 +1162,7 @@ module slice_pipeline
       s4_op <= s3_op;
       s4_idx <= s3_idx;
       s4_epoch <= s3_epoch;
-      s4_word <= (s3_op.kind == KIND_RELOCATE) ? victim_word : hit_word;
+      s4_word <= ((s3_op.kind == KIND_RELOCATE) || add_displace) ? victim_word : hit_word;
       s4_hit <= hit;
       s4_hit_way <= hit_way_any;
       s4_old_tick <= hit_tick;
@@ -1154,7 +1173,7 @@ module slice_pipeline
       s4_target_stash <= target_stash;
       s4_target_entry <= target_entry;
       s4_add_way <= add_way;
-      s4_add_stash <= add_stash;
+      s4_add_displace <= add_displace;
       s4_duplicate <= duplicate;
       s4_overflow <= overflow;
       s4_not_found <= not_found;
@@ -1167,17 +1186,17 @@ module slice_pipeline
       s4_single <= (s3_op.kind == KIND_SCRUB) ? 4'd0 : way_single;
       s4_double <= (s3_op.kind == KIND_SCRUB) ? 4'd0 : way_double;
       s4_retire <= (s3_op.kind == KIND_SCRUB) ? (s3_retire & ~way_from_z) : 4'd0;
-      s4_displace <= displace;
+      s4_displace <= displace || add_displace;
       s4_relocate_held <= relocate_held;
       s4_own <= s3_own;
 
       // O slot operands
       s4_o_used <= o_want;
       s4_o_update <= 1'b1;
-      s4_o_sub <= (add_way || add_stash) ? 32'd0 : removed;
-      s4_o_add <= (add_way || add_stash) ? s3_op.qty : (modify_same ? s3_op.qty : 32'd0);
+      s4_o_sub <= (add_way || add_displace) ? 32'd0 : removed;
+      s4_o_add <= (add_way || add_displace) ? s3_op.qty : (modify_same ? s3_op.qty : 32'd0);
       s4_o_count_sub <= full || modify_same || modify_move;
-      s4_o_count_add <= add_way || add_stash || modify_same;
+      s4_o_count_add <= add_way || add_displace || modify_same;
       s4_o_side <= is_add ? s3_op.side : hit_word[ORD_SIDE];
 
       // N slot
@@ -1259,7 +1278,7 @@ module slice_pipeline
     new_word_tick = s4_old_tick;
     new_word_inwin = s4_old_inwin;
     word_write = 1'b0;
-    if (s4_add_way || s4_add_stash) begin
+    if (s4_add_way || s4_add_displace) begin
       new_word = '0;
       new_word[ORD_VALID] = 1'b1;
       new_word[ORD_EPOCH_LSB +: 2] = s4_epoch;
@@ -1343,6 +1362,9 @@ module slice_pipeline
 
   // S4 to S5
   logic [3:0] way_write;
+  logic [1:0] s4_target_index;
+
+  assign s4_target_index = {s4_target_way[3] || s4_target_way[2], s4_target_way[3] || s4_target_way[1]};
 
   always_comb begin
     if (s4_op.kind == KIND_SCRUB) begin
@@ -1359,11 +1381,13 @@ module slice_pipeline
       s5_valid <= 1'b0;
       s5_write <= 4'd0;
       s5_stash_write <= 1'b0;
+      s5_displace <= 1'b0;
       s5_reserve <= 2'd0;
     end else begin
       s5_valid <= commit;
       s5_write <= commit ? way_write : 4'd0;
       s5_stash_write <= commit && word_write && s4_target_stash && (s4_op.kind == KIND_EVENT);
+      s5_displace <= commit && s4_add_displace;
       s5_reserve <= commit ? s4_op.reserve : 2'd0;
     end
   end
@@ -1374,7 +1398,9 @@ module slice_pipeline
       s5_idx <= s4_idx;
       s5_stash_entry <= s4_target_entry;
       s5_held <= new_word;
-      s5_gen_level <= ((s4_add_way || s4_add_stash || s4_modify_move) && s4_new_inwin) || (s4_modify_same && s4_old_inwin);
+      s5_victim <= s4_word;
+      s5_victim_from <= s4_target_index;
+      s5_gen_level <= ((s4_add_way || s4_add_displace || s4_modify_move) && s4_new_inwin) || (s4_modify_same && s4_old_inwin);
       s5_word_tick <= new_word_tick;
       s5_word_inwin <= new_word_inwin;
     end
@@ -1432,6 +1458,8 @@ module slice_pipeline
           stash_valid[e] <= s4_displace;
         end else if (s5_stash_write && (s5_stash_entry == 4'(e))) begin
           stash_valid[e] <= s5_word[ORD_VALID];
+        end else if (s5_displace && (s5_stash_entry == 4'(e))) begin
+          stash_valid[e] <= 1'b1;
         end else if (!stash_occupied[e]) begin
           stash_valid[e] <= 1'b0;
         end
@@ -1447,28 +1475,24 @@ module slice_pipeline
   always_comb begin
     for (int e = 0; e < STASH_ENTRIES; e++) begin
       stash_load[e] = (relocate_commit && (s4_op.slot[3:0] == 4'(e)))
-                   || (s5_stash_write && (s5_stash_entry == 4'(e)));
+                   || ((s5_stash_write || s5_displace) && (s5_stash_entry == 4'(e)));
     end
   end
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < STASH_ENTRIES; e++) begin
       if (stash_load[e]) begin
-        stash_word[e] <= s5_stash_write ? s5_word : s4_word;
+        stash_word[e] <= s5_displace ? s5_victim : (s5_stash_write ? s5_word : s4_word);
       end
     end
   end
-
-  logic [1:0] s4_target_index;
-
-  assign s4_target_index = {s4_target_way[3] || s4_target_way[2], s4_target_way[3] || s4_target_way[1]};
 
   always_ff @(posedge clk) begin
     for (int e = 0; e < STASH_ENTRIES; e++) begin
       if (rst) begin
         stash_from[e] <= 3'd0;
       end else if (stash_load[e]) begin
-        stash_from[e] <= s5_stash_write ? 3'd0 : {1'b1, s4_target_index};
+        stash_from[e] <= s5_displace ? {1'b1, s5_victim_from} : (s5_stash_write ? 3'd0 : {1'b1, s4_target_index});
       end
     end
   end
@@ -1697,18 +1721,18 @@ module slice_pipeline
   logic [10:0] table_count [INSTRUMENTS];
   logic [INSTRUMENTS-1:0] count_up;
   logic [INSTRUMENTS-1:0] count_down;
-  assign add_step = commit && s4_add_way;
+  assign add_step = commit && (s4_add_way || s4_add_displace);
 
   always_comb begin
     count_up = '0;
     count_down = '0;
-    if ((commit && s4_add_way) || (early_commit && (s4_op.kind == KIND_RELOCATE))) begin
+    if ((commit && (s4_add_way || s4_add_displace)) || (early_commit && (s4_op.kind == KIND_RELOCATE))) begin
       count_up[s4_op.inst] = 1'b1;
     end
     if (commit && s4_full && s4_hit_way) begin
       count_down[s4_op.inst] = 1'b1;
     end
-    if (early_commit && s4_displace) begin
+    if (((s4_op.kind == KIND_RELOCATE) ? early_commit : commit) && s4_displace) begin
       count_down[word_inst(s4_word)] = 1'b1;
     end
   end
