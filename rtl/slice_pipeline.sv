@@ -424,7 +424,16 @@ module slice_pipeline
   // Relocator: the next occupied stash entry from a rotating start. The
   // candidate is registered, so it can be one edge old when it issues. The
   // relocator checks its entry again in S3 and commits in S4 only if the entry
-  // still holds the order, so a stale candidate costs one idle slot.
+  // still holds the order, so a stale candidate costs one idle slot. Entries
+  // of relocations in S2 and S3 are passed over, and an entry whose relocation
+  // commits in S4 is seen as that commit leaves it, since a candidate taken
+  // from the entry before the commit would always be stale. With one or two
+  // entries in the stash that had wasted most of the relocator's slots.
+  logic        relocate_commit;
+  logic [15:0] relocate_busy;
+  logic [15:0] relocate_freed;
+  logic [15:0] relocate_view;
+  logic        relocate_forward;
   logic [3:0]  relocate_start;
   logic [15:0] relocate_rotated;
   logic [3:0]  relocate_offset;
@@ -435,7 +444,11 @@ module slice_pipeline
   logic [39:0] relocate_id;
   op_t         relocate_op;
 
-  assign relocate_rotated = (stash_occupied >> relocate_start) | (stash_occupied << (5'd16 - {1'b0, relocate_start}));
+  assign relocate_busy = ((s2_valid && (s2_op.kind == KIND_RELOCATE)) ? (16'd1 << s2_op.slot[3:0]) : 16'd0)
+                       | ((s3_valid && (s3_op.kind == KIND_RELOCATE)) ? (16'd1 << s3_op.slot[3:0]) : 16'd0);
+  assign relocate_freed = (relocate_commit && !s4_displace) ? (16'd1 << s4_op.slot[3:0]) : 16'd0;
+  assign relocate_view = stash_occupied & ~relocate_busy & ~relocate_freed;
+  assign relocate_rotated = (relocate_view >> relocate_start) | (relocate_view << (5'd16 - {1'b0, relocate_start}));
 
   always_comb begin
     relocate_offset = 4'd0;
@@ -452,14 +465,16 @@ module slice_pipeline
     if (rst) begin
       relocate_any <= 1'b0;
     end else begin
-      relocate_any <= |stash_occupied;
+      relocate_any <= |relocate_view;
     end
   end
 
+  assign relocate_forward = relocate_commit && s4_displace && (s4_op.slot[3:0] == relocate_next);
+
   always_ff @(posedge clk) begin
     relocate_entry <= relocate_next;
-    relocate_inst <= word_inst(stash_word[relocate_next]);
-    relocate_id <= word_id(stash_word[relocate_next]);
+    relocate_inst <= word_inst(relocate_forward ? s4_word : stash_word[relocate_next]);
+    relocate_id <= word_id(relocate_forward ? s4_word : stash_word[relocate_next]);
   end
 
   always_comb begin
@@ -1223,7 +1238,6 @@ module slice_pipeline
 
   // The relocator commits only if its stash entry still holds the order it read
   logic [WORD_W-1:0] relocate_word;
-  logic              relocate_commit;
 
   assign relocate_word = stash_word[s4_op.slot[3:0]];
   assign relocate_ok = s4_relocate_held && !way_error;
