@@ -364,7 +364,16 @@ instrument ``i`` is instrument ``8s + i``.
      - ``OCCUPANCY``
      - RO
      - 0
-     - orders resident in the table and the stash
+     - orders resident in the table and the stash, less the words lost to
+       double errors. A lost word may have held an order of any instrument,
+       since the error may have hit its instrument, valid or epoch bits, so
+       it is counted against the slice at once and against no instrument.
+       An enable of an instrument takes back lost words up to the number of
+       that instrument's orders it clears. The register never reads below
+       zero. After a double error it can read low by one for each lost word
+       that held no order, until an enable takes the loss back, and high by
+       one for each loss taken back by an enable of an instrument that did
+       not own it, until the owner is enabled
    * - 0x4C
      - ``STASH``
      - RO
@@ -532,8 +541,9 @@ slice, so a transfer across the edge takes one cycle.
      - one level update, with instrument bits [4:3] and the stale bit low
    * - ``lvl_credit``
      - in
-     - one-cycle pulse for each entry freed in the spine's eight-entry level
-       queue of this slice
+     - one-cycle pulse for each entry freed in the spine's 11-entry level
+       queue of this slice. The slice starts with 11 credits and never has
+       more than 11 level updates unanswered
    * - ``qpos_valid``, ``qpos_data[63:0]``, ``qpos_credit``
      - out, out, in
      - as the level update, for queue-position updates

@@ -31,8 +31,12 @@ The spine is the top level's own logic. It holds:
 * next to each slice's input pins, a four-entry event queue and an
   eight-entry notify queue. The dispatcher keeps a credit count per event
   queue, so ``ev_ready`` comes from local flops.
-* next to each slice's output pins, an eight-entry level-update queue and an
-  eight-entry queue-position queue, which return credits to the slice.
+* next to each slice's output pins, an 11-entry level-update queue and an
+  eight-entry queue-position queue, which return credits to the slice. A
+  level update's credit comes back about ten cycles after its event is
+  taken, and a modify that changes price holds two, so a slice that takes
+  such a modify every two cycles needs 11 level credits, where eight would
+  allow only four modifies in ten cycles.
 * the merge. The bottom pair's queues are merged in a register next to their
   output pins, and one bus per output type runs up past the keep-out to the
   top merge, whose register drives the top-edge pins.
@@ -227,7 +231,10 @@ so an event that would change a pending entry is cancelled there, with every
 younger event, before any of them changes state, and all are replayed in
 order once the update has been sent. An entry's update waits in the entry
 itself, so room in the output queues is reserved when an event is taken only
-for its level updates (at most two).
+for its level updates (at most two). Each unit of the reservation is
+released in the cycle its update is sent, so a modify that changes price
+releases its second unit one cycle after its first. A slice therefore never
+has more level updates unanswered than the spine's level queue holds.
 
 Updates and ordering
 ~~~~~~~~~~~~~~~~~~~~
@@ -421,13 +428,31 @@ first and are in contention.
 Table capacity
 ~~~~~~~~~~~~~~
 
-An add goes to a free slot among its four candidate slots (one per way,
-lowest way first), else to the stash. A relocator moves stash entries into
-the table in idle slots, displacing a resident order into the stash where all
-four slots are full. A slice holds 768 resting orders (75% of the table) with
-no add lost, while it is not saturated. An add that finds all four slots and
-the stash full is lost, counted in ``ADD_OVERFLOW``, and marks its instrument
-stale.
+An add goes to a free slot among its four candidate slots (one per way),
+chosen at random. The low four bits r of a 16-bit LFSR (x^16 + x^15 + x^13 +
+x^4 + 1, shifted left, seeded with 0xACE1 at reset and stepped after every
+add stored in a way) pick free slot number r mod n of the n free slots, in
+way order. Where all four slots are full, the add takes slot r mod 4 and the
+order there moves to a free stash entry. A relocator moves stash entries
+back into the table in idle issue slots, each into a free candidate slot
+chosen at random, or, where all four are full, into a random one other than
+the slot its order last came from, whose order then takes its place in the
+stash. The choices are random because lowest-way-first packing sent
+structured id sets, such as sequential ids, into the stash well below 768
+orders.
+
+A slice holds 768 resting orders (75% of the table) with no add lost while
+it is not saturated. A slice is not saturated while no scrub pass runs and
+its adds come at a steady rate of at most one every four cycles, with ids
+that fill at most 80% of the candidate slots their hashes reach, or at most
+one every eight cycles, with ids that fill at most 92%. For example, 768
+sequential ids reach all 1,024 slots (75%), ids that differ only in bits 12
+to 21 reach 960 (80%), and ids that differ only in bits 30 to 39 reach 832
+(92%), because the hashes of two ways have rank 7 or less on those bits.
+Between the two rates the outcome depends on the random choices, and such
+92% ids at one add every six cycles can lose an add. An add that finds all four slots and
+the stash full is lost, counted in ``ADD_OVERFLOW``, and marks its
+instrument stale.
 
 Instrument enable, stale and window moves
 -----------------------------------------
@@ -441,7 +466,14 @@ update. The slice holds an event of that instrument at its input until the
 bank is zero. A scrubber retires words of old epochs in idle slots, and
 ``INSTR_BUSY`` shows an instrument whose clear or retirement is in progress.
 An enable of an instrument whose older epoch is not yet retired completes its
-APB write only when it is.
+APB write only when it is. While such an enable waits, the scrubber takes
+every second open issue slot of the slice ahead of notifies and events, so
+the slice takes at most one event every four cycles for the time being. The
+epoch is retired within two passes of the scrubber over the 256 sets (the
+rest of a pass that started before the epoch advanced, and one full pass),
+which is at most 1,024 open issue slots. The APB write therefore completes
+within 2,400 cycles of ``clk`` from its setup phase under any feed, as long
+as no replay or pro-rata calculation holds the slice's issue slots.
 
 A base price can be written only while its instrument is disabled. Moving
 the window is therefore a disable, a base write, an enable and a replay of the
@@ -567,8 +599,8 @@ cells an entry, so every legal value lies above 27,000 and 16 comes nearest.
 The block as a whole is planned at 4 x 27,000 + 16,000 = 124,000 cells and
 4 x 12 = 48 macros. About half of the spine's 16,000 cells are the flops of
 its queues. Per slice they hold 4 x 111 event bits, 8 x 61 notify bits,
-8 x 79 level-update bits and 8 x 50 queue-position bits, which is 1,964 flops
-per slice and 7,856 in all.
+11 x 79 level-update bits and 8 x 50 queue-position bits, which is 2,201
+flops per slice and 8,804 in all.
 
 Floorplan
 ---------
@@ -835,14 +867,22 @@ own rules. Its runs are:
        needs the entry freed by the first
    * - ``test=capacity``
      - 768 resting orders with churn, stash overflow, ``ADD_OVERFLOW`` and
-       stale
+       stale, and 768 adds into an empty slice with no add lost:
+       sequential ids at one add every four cycles, ids that differ in bits
+       12 to 21 at one every ten and one every six, and ids that differ in
+       bits 30 to 39 at one every six, which the run's own starting state of
+       the LFSR places without loss
    * - ``test=saturation``
-     - saturated merge: no update lost and ``ev_ready`` falls
+     - 1,000 modifies that change price, back to back into one slice, at
+       most 2.02 cycles per event; saturated merge: no update lost and
+       ``ev_ready`` falls
    * - ``test=enable``
      - enable with notifies every two cycles into the same slice, stale
        recovery, a window move, own entries on a second enable, and four
        enables written back to back, each of which must wait for the
-       older epoch to be retired
+       older epoch to be retired, and an enable that waits for retirement
+       while the feed offers an event every cycle, which must complete
+       within 2,400 cycles
    * - ``test=notify``
      - notifies that race with their order's add
 
@@ -852,4 +892,6 @@ output is unknown after reset, flat timing of both levels with extracted
 parasitics at SS and FF against the slice budgets in all four placements,
 flat insertion delay and skew after clock tree synthesis, and a floorplan
 check in CI (utilization, keep-out, pin sides, macro orientation, scan chains
-and routing layers).
+and routing layers). A bench of its own drives ``book_slice`` at its ports
+with ``lvl_credit`` held low and checks that the slice never has more level
+updates unanswered than it has credits.
