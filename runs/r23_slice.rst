@@ -1,0 +1,79 @@
+r23: the slice on the RTL of five mends
+=======================================
+
+The RTL changed at five places that the ports showed wrong on 996ba1c:
+
+#. An enable that waited for its instrument's old epoch to be retired held
+   the APB for as long as a feed kept the slice busy, because the scrubber
+   only had idle slots. While such an enable waits, the scrubber now takes
+   every second open issue slot ahead of notifies and events.
+#. Adds took the lowest free way, which packed structured id sets into the
+   low ways and the stash well below 768 orders. The way is now chosen at
+   random (an LFSR that steps on every add stored in a way), an add that
+   finds its four ways full moves a random way's order to the stash and
+   takes its slot, and the relocator picks free ways and victims at random,
+   avoiding the way a word last came from.
+#. Eight level credits held a slice of price-changing modifies to 2.49
+   cycles per event. The spine's level queue and the slice's credits are
+   now 11.
+#. A modify released both units of its level reservation when its first
+   update was sent, one cycle before its second, so a ninth update could go
+   into the eight-entry queue. The second unit is now released a cycle
+   later.
+#. A word dropped by a double error was taken off the count of the
+   instrument that its damaged fields named, which could wrap another
+   instrument's count. It is now counted as lost to the slice, and an
+   enable takes losses back up to the count it clears.
+
+Each has a test that fails on 996ba1c and passes on 5a5208b: the timed
+enable of ``test=enable`` (not answered 2,401 cycles after its setup phase,
+against 854 cycles after the mend), the price moves of ``test=saturation``
+(2.492 cycles per event, against 2.00), the four fill sections of
+``test=capacity``, the OCCUPANCY section of ``test=ecc`` (2047 after the
+re-enable, against 0), and the slice's own level-credit bench
+(``scripts/slice_credit.sh``: 9 updates unanswered with 8 credits in all
+eight of its cases).
+
+How far the random way choice goes
+----------------------------------
+
+Random choices make the capacity of a structured id set depend on the
+LFSR's state when the set starts. ``r23/capacity_states.sh`` runs a variant
+of the capacity run (``r23/capacity_states.py``) whose sections fill slice 2
+with strided ids and with random ids at one add every four cycles, and
+twice with the ids 0x25A5A5A5A ^ k << 30 at one add every six or eight
+cycles, after a number of extra adds that moves the LFSR's starting state.
+Those ids reach 832 of the 1,024 candidate slots (92%).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - 92% ids, one add every six cycles
+     - one add every eight cycles
+     - strided and random ids, one add every four cycles
+   * - 184edf9 (random free way only)
+     - 9 of 24 starting states lost 1 to 6 adds
+     - 
+     - 
+   * - 6a2119d (the add displaces)
+     - 12 of 12 starting states lost none (extra adds before the set alone)
+     - 
+     - 
+   * - 5a5208b (and the relocator's candidate)
+     - 2 of 30 starting states lost one add (1 and 5 extra adds)
+     - 24 of 24 starting states lost none
+     - no add lost in 28 runs
+
+The 184edf9 figure is from runs made on that commit in the same way, with
+the set started after 1 to 24 extra adds, and the 6a2119d row from an
+earlier form of the script that added the extra adds to the committed run
+alone. A run stops at its first lost add, so the two losing runs did not
+reach their second set. The relocator's
+candidate fix of 5a5208b left the two losing states as they were: in the
+run with one extra add, 1,150 of 1,161 relocations committed, and the
+stash was full at the lost add. The specification therefore counts such
+ids at one add every six cycles as saturated, and puts the limit for ids
+that fill up to 92% of the slots they reach at one add every eight cycles.
+The committed ``test=capacity`` keeps the c ^ (k << 30) set at one add every
+six cycles from its own starting state, where it loses none.
