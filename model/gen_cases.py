@@ -1999,7 +1999,8 @@ def case_enable():
         case.cancel(instrument, order_id)
     case.wait_idle()
 
-    enable_under_feed(case)
+    for s in range(vm.SLICES):
+        enable_under_feed(case, 8 * s + 3, 8 * s + 4)
 
     # The scrubber may or may not count what it corrects
     for s in range(vm.SLICES):
@@ -2008,20 +2009,20 @@ def case_enable():
     case.write()
 
 
-def enable_under_feed(case):
+def enable_under_feed(case, instrument, feeder):
     """An enable written while its older epoch is still being retired and
-    the slice takes an event every two cycles. Such a feed leaves the
-    scrubber no idle slot, so the write completes in time only if the
-    scrubber gets slots of its own. The old orders are then added again, and
-    any word left unretired shows as a duplicate."""
+    the slice takes an event every two cycles from another instrument. Such
+    a feed leaves the scrubber no idle slot, so the write completes in time
+    only if the scrubber gets slots of its own. The old orders are then
+    added again, and any word left unretired shows as a duplicate."""
     rng = case.rng
-    instrument = 3
-    feeder = 4
+    base = case.base(instrument)
+    feeder_base = case.base(feeder)
     enabled = case.block.enable
     disabled = enabled & ~(1 << instrument)
     old = [case.order_id() for _ in range(200)]
     for order_id in old:
-        case.add(instrument, order_id, rng.randint(0, 127), rng.randint(1, 99))
+        case.add(instrument, order_id, base + rng.randint(0, 127), rng.randint(1, 99))
     case.wait_idle()
 
     # Retirement of the old epoch starts, then the instrument is disabled again
@@ -2037,7 +2038,7 @@ def enable_under_feed(case):
             case.apb_timed_write(vm.REG_INSTR_ENABLE, enabled, ENABLE_WAIT_CYCLES)
         if len(book) < 16 or n % 2 == 1:
             order_id = case.order_id()
-            case.add(feeder, order_id, rng.randint(0, 127), rng.randint(1, 99))
+            case.add(feeder, order_id, feeder_base + rng.randint(0, 127), rng.randint(1, 99))
             book.append(order_id)
         else:
             case.cancel(feeder, book.pop(0))
@@ -2047,7 +2048,7 @@ def enable_under_feed(case):
     # Old words must all be retired
     case.poll(vm.REG_INSTR_BUSY, 0, vm.MASK32)
     for order_id in old:
-        case.add(instrument, order_id, rng.randint(0, 127), rng.randint(1, 99))
+        case.add(instrument, order_id, base + rng.randint(0, 127), rng.randint(1, 99))
     case.wait_idle()
     case.apb_read(vm.REG_STALE)
 
