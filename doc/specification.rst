@@ -880,9 +880,9 @@ own rules. Its runs are:
      - enable with notifies every two cycles into the same slice, stale
        recovery, a window move, own entries on a second enable, and four
        enables written back to back, each of which must wait for the
-       older epoch to be retired, and an enable that waits for retirement
-       while the feed offers an event every cycle, which must complete
-       within 2,400 cycles
+       older epoch to be retired, and in each slice an enable that waits
+       for retirement while the feed offers an event every cycle, which
+       must complete within 2,400 cycles
    * - ``test=notify``
      - notifies that race with their order's add
 

@@ -261,6 +261,16 @@ reach that figure.
      - not run
      - 
      - 
+   * - r23
+     - slice, 5a5208b (the five mends)
+     - clock tree and its repair; global route running when this row was written
+     - -48.2 ps after the tree's repair (flow's figure); -0.20 ps after placement
+     - 
+     - +7.9 ps (1,583 hold buffers)
+     - 
+     - 
+     - 18,571 (synthesis)
+     - 87,825 synthesised
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
@@ -269,7 +279,7 @@ tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
 the floorplan trials r12 and r13), ``r14_slice_trial.rst``,
 ``r15_top_route.rst``, ``r16_slice_trial.rst``, ``r17_top.rst`` (with
-its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``, ``r21_top.rst``, ``r22_slice.rst``; r18 is recorded in
+its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``, ``r21_top.rst``, ``r22_slice.rst``, ``r23_slice.rst``; r18 is recorded in
 ``r11_slice.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
@@ -369,6 +379,16 @@ latency run presents every event twice, after 60 and after 61 quiet
 cycles, and reads 16, 16, 16, 16 at both levels (``--only bench`` on that
 commit), which meets the bound of 16 with no cycle to spare. With both
 gaps set to 60 it read 15 again.
+
+Top mutant 103 (``slice_pipeline.sv:513``, ``enable_waiting && want_scrub``
+inverted in ``scrub_first`` of ``u_slice1``) survived CI's run of faf0f9d,
+the first with the scrubber's turn for a waiting enable, because
+``test=enable`` timed that enable in slice 0 alone. Since 4db7334 the timed
+enable runs in every slice, and a copy of the RTL with the mutant in slice 1
+fails there (``APB write of 7f7f7f7f to 008 not complete 2401 cycles after
+its setup phase``). The mutants check on 4db7334 caught 29 of 30 at the top
+(one more proved equivalent) and 19 of 20 of the control mutants, with 13
+and 107 left, the two below under their new numbers.
 
 We found no test within the specification for the four below. Mutant 13
 is in the draws up to 79bba10:

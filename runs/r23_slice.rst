@@ -77,3 +77,30 @@ ids at one add every six cycles as saturated, and puts the limit for ids
 that fill up to 92% of the slots they reach at one add every eight cycles.
 The committed ``test=capacity`` keeps the c ^ (k << 30) set at one add every
 six cycles from its own starting state, where it loses none.
+
+The layout
+----------
+
+``make slice`` (8 threads) started from synthesis on 5a5208b with r20's
+flow and ECO stage. Figures so far, SS for setup and FF for hold, with the
+parasitics each stage has:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup WNS
+     - hold WNS
+     - notes
+   * - synthesis
+     - 
+     - 
+     - 87,825 cells, 18,571 um2 (r20: 86,275, 18,349 um2)
+   * - placement, after its repair
+     - -0.20 ps
+     - 
+     - 82 buffers on 31 nets (r20: -0.37 ps)
+   * - after the tree and its repair
+     - -48.19 ps
+     - +7.88 ps
+     - 1,583 hold buffers for 1,089 endpoints (r20: -46.71 ps, +7.84 ps, 1,365)

@@ -21,56 +21,56 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Not signed off.** The latest slice layout with figures is r20's
-(`runs/r20_slice.rst`), built from synthesis on the RTL of main (9322815,
-which holds the table walk's fix of 44071e5) with the flow of a068c71 and
-the ECO stage of 376d7ca. r22 (`runs/r22_slice.rst`) kept r20's base
-layout and tried an ECO stage with buffers for r20's two slew misses. Its
-ECO layout routed clean but came out far worse at sign-off (setup
--122.5 ps, hold -32.4 ps, 253 slew pins over at SS), so the flow is back
-to r20's ECO stage. The
-latest top run is r21 (`runs/r21_top.rst`), built on the views of r20's
-ECO layout. No figure here was made by one `make signoff`: each level's
-stages were run on their own.
+**Not signed off.** The RTL of main mends five defects seen at the block's
+ports (runs/r23_slice.rst): an enable that waited for retirement could hold
+the APB while a busy feed starved the scrubber, adds were lost below 768
+orders with structured ids, price-changing modifies ran at 2.49 cycles per
+event on eight level credits, a modify could send one level update more
+than the slice had credits, and a double error could wrap OCCUPANCY. Each
+has a test that fails on the RTL before the mends (996ba1c) and passes now.
+Both levels must be laid out again on this RTL. The slice's run on it (r23)
+was started from synthesis. No layout of the current RTL has been signed
+off yet, and the figures of the layout rows below come from r20's slice and
+r21's top, built on the RTL of 44071e5 and 65acd7a, before the mends.
 
 The slice: a full `signoff run` of r20's ECO layout passed 23 checks,
 slack among them (setup +4.8 ps at SS, hold +5.5 ps at FF), with bench,
 gatesim, equivalence, DRC, LVS, routing, power and IR (0.70%). Two checks
-are open. Six scan-enable pins of clock gates are over the 320 ps slew
-limit at SS (worst 330.8 ps), on a branch that the ECO's repair read under
-the limit before the route, and one clock pin reads 61.0 ps of slew at TT
-against 60 ps at the end of a long leaf wire; the flow times SS and FF
-only. Its FAIL verdict came from two pending rows that no longer matched a
-miss, since removed.
+were open. Six scan-enable pins of clock gates were over the 320 ps slew
+limit at SS (worst 330.8 ps), and one clock pin read 61.0 ps of slew at TT
+against 60 ps. r22 tried an ECO for those two and came out far worse
+(runs/r22_slice.rst).
 
-The top: r21's ECO layout (its stages from 65acd7a, its ECO stage from
-57fe58e, on r20's views) passed 28 checks of a full `signoff run`, slack
-among them (setup +87.7 ps at SS, hold +3.0 ps at FF), with electrical,
-clocks, bench, gatesim, equivalence, crossings, DRC (333 of 1,665
-windows), LVS, routing, power and IR (1.77%). It ended at SIGNOFF OPEN with
-only levels and record open: the level check reads the slice's last full
-run, which failed. Across both levels, flat timing on the
-two ECO layouts has no negative slack (setup +6.0 ps at SS, hold +3.0 ps
-at FF, func and shift); the flat script still fails because slice ports
-break the first estimate of the port budgets (up to 453.6 ps of hold on
-`scan_en` in shift), and the clock tree misses its skew and insertion
-targets at 209.9 ps and 755.5 ps at SS.
+The top: r21's ECO layout (on r20's views) passed 28 checks of a full
+`signoff run` and ended at SIGNOFF OPEN with only levels and record open.
+Flat timing across both levels had no negative slack (setup +6.0 ps at SS,
+hold +3.0 ps at FF, func and shift); the flat script still fails on the
+first estimate of the port budgets, and the clock tree misses its skew and
+insertion targets at 209.9 ps and 755.5 ps at SS.
 
 Each open item has its figure in `signoff/pending`, and the RTL is not
-frozen. `make ci` passed 7 of 7 steps in a clean clone of 6d29c7b with an
-empty HOME (1,639 s, beside a slice ECO on 8 threads).
+frozen. `make ci` passed 8 of 8 steps in a clean clone of faf0f9d with an
+empty HOME (39 min, beside the slice's flow on 8 threads).
+
+The random way choice leaves one limit of the table's capacity to chance.
+Ids that reach only 832 of the 1,024 candidate slots (ids that differ only
+in bits 30 to 39) lost one add at one add every six cycles in two of 30
+starting states of the LFSR, so the specification counts that rate as
+saturated for such ids and sets their limit at one add every eight cycles.
+The committed capacity run keeps its section for such ids at one add every six
+cycles, from its own starting state, where it loses none.
 
 ## Targets and results
 
 | target | requirement | measured | source |
 |---|---|---|---|
-| event-to-update latency, each slice | at most 16 cycles | 16, 16, 16, 16 (worst: first pro-rata update with the issue slot closed) | `signoff run --only bench` on the RTL of dff2abc, both levels |
-| cycles per event, one saturated slice | 2.0 | 2.00 | same run |
-| bench runs | all pass | 11 of 11 on RTL (65acd7a, with the new section of `test=own`); every run on the slice's routed netlist passes (gatesim, 22 of 22, r20's ECO layout) and on the top's (r15) | full `signoff run` of r20's ECO layout (tree of 65acd7a); r15's top, RTL of f993fc2 |
-| coverage, lines and branches | 90% | slice 99.5% and 98.7%, top 99.6% and 98.8% | `signoff run --only lock,design,bench,coverage,mutants` in CI's run of 78e7634 |
-| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20; top 29 of 30 and 18 of 20 | same run (8333ac1 and r17's full run gave the same counts on other draws); survivors in runs/README.rst |
-| four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh`, commit a4bd258 |
-| slice setup and hold, extracted, SS and FF | no negative slack | r20's ECO layout (RTL of main): setup +4.8 ps at SS, hold +5.5 ps at FF; its base layout: -44.4 ps (107 endpoints) and -6.0 ps (3); r19's ECO layout: -11.5 ps (1 endpoint) and +7.8 ps; r11: -78.1 ps and -15.5 ps | full `signoff run` of r20's ECO layout (tree of 65acd7a); r20 base, `--only slack,electrical,clocks -D slice_variant=base` from c79b5c8; r19 and r11 |
+| event-to-update latency, each slice | at most 16 cycles | 16, 16, 16, 16 (worst: first pro-rata update with the issue slot closed) | `signoff run --only lock,design,bench,coverage,mutants` at both levels in CI's run of faf0f9d |
+| cycles per event, one saturated slice | 2.0 | 2.00 (workload), and at most 2.02 for 1,000 price-changing modifies in a row (`test=saturation`) | same run |
+| bench runs | all pass | 11 of 11 on the RTL of faf0f9d at both levels, and the slice's level-credit bench (`scripts/slice_credit.sh`); on routed netlists only for the RTL before the mends (gatesim, 22 of 22, r20's ECO layout; the top's r15) | CI's run of faf0f9d; full `signoff run` of r20's ECO layout (tree of 65acd7a); r15's top, RTL of f993fc2 |
+| coverage, lines and branches | 90% | slice 99.1% and 98.7%, top 99.2% and 98.7% | CI's run of faf0f9d |
+| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20 (survivor 108); top 29 of 30 and 18 of 20 in CI's run (survivors 13, 103 and 107), then 29 of 30 and 19 of 20 once `test=enable` timed the waiting enable in every slice (survivors 13 and 107) | CI's run of faf0f9d; `--only lock,design,bench,mutants` at the top on 4db7334; survivors in runs/README.rst |
+| four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh` in CI's run of faf0f9d |
+| slice setup and hold, extracted, SS and FF | no negative slack | r20's ECO layout (RTL of 44071e5, before the mends): setup +4.8 ps at SS, hold +5.5 ps at FF; its base layout: -44.4 ps (107 endpoints) and -6.0 ps (3); r19's ECO layout: -11.5 ps (1 endpoint) and +7.8 ps; r11: -78.1 ps and -15.5 ps | full `signoff run` of r20's ECO layout (tree of 65acd7a); r20 base, `--only slack,electrical,clocks -D slice_variant=base` from c79b5c8; r19 and r11 |
 | top setup and hold, extracted, slices as views | no negative slack | r21's ECO layout on r20's ECO views: setup +87.7 ps at SS, hold +3.0 ps at FF; its base layout: hold -3.7 ps at FF on 2 endpoints; r17's ECO layout: +26.3 ps and +4.7 ps | full `signoff run` of r21's ECO layout (tree of 57fe58e); r21 base, `--only slack,electrical,clocks -D top_variant=base`; r17 |
 | flat timing across both levels, extracted | no negative slack | setup +6.0 ps (SS, func), hold +3.0 ps (FF, func and shift); the script fails on the port budgets alone (see slice_budgets in `signoff/pending`); r17 on r18: -42.5 ps and -15.5 ps | r21's ECO layout on r20's ECO layout, `scripts/flat_checks.sh final` (`scripts/flat_timing.tcl`) |
 | clock skew across both levels | at most 100 ps | 209.9 ps at SS (r17: 249.3 ps, r15: 247.5 ps) | r21 on r20, `scripts/clock_tree.tcl` |
@@ -105,7 +105,8 @@ Verilator, Icarus Verilog, KLayout and Python 3 with pytest.
 
 This is what `.ci/run` calls. It runs `signoff run --only
 lock,design,bench,coverage,mutants` at both levels, the reference model's
-tests, the four-state simulation, the slice flow through global placement
+tests, the four-state simulation, the slice's level-credit bench
+(`scripts/slice_credit.sh`, Icarus Verilog), the slice flow through global placement
 with its constraint and log checks, the top placed on the slice's abstract,
 the floorplan and scan checks of both levels, and `signoff run --early` at
 both levels. The last line counts the steps that passed and failed.
