@@ -145,3 +145,9 @@ The flow is back to r20's ECO stage (``eco_buffer.tcl`` and
 Both misses of r20 stay open. A repair that keeps the global-route
 estimates and splits the scan-enable net needs RSZ-0074 understood first,
 and the clock pin needs its buffer placed where the repair sees it.
+
+The ECO stage of r22 is kept in ``r22/``, outside the build and CI:
+``eco_buffer.tcl`` and ``spef_drop_nets.py`` as they ran, and ``flow.patch``,
+the change to the Makefile and ``flow/common/eco.tcl`` that called them. They
+run in the tree of 1229173, where they sat under ``flow/common/``; 996ba1c
+took them out of the flow.

@@ -39,7 +39,8 @@ gatesim, equivalence, DRC, LVS, routing, power and IR (0.70%). Two checks
 were open. Six scan-enable pins of clock gates were over the 320 ps slew
 limit at SS (worst 330.8 ps), and one clock pin read 61.0 ps of slew at TT
 against 60 ps. r22 tried an ECO for those two and came out far worse
-(runs/r22_slice.rst).
+(runs/r22_slice.rst). Its scripts are kept in runs/r22/, outside the build
+and CI; they run in the tree of 1229173.
 
 The top: r21's ECO layout (on r20's views) passed 28 checks of a full
 `signoff run` and ended at SIGNOFF OPEN with only levels and record open.
