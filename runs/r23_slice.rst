@@ -104,3 +104,11 @@ parasitics each stage has:
      - -48.19 ps
      - +7.88 ps
      - 1,583 hold buffers for 1,089 endpoints (r20: -46.71 ps, +7.84 ps, 1,365)
+   * - global route, before repair
+     - -174.9 ps (1,333 endpoints)
+     - 
+     - 0 overflow, 994,519 um (r20: -155.6 ps over 1,493, 958,909 um)
+   * - global route, after repair
+     - -12.55 ps (47 endpoints)
+     - +8.02 ps
+     - 228 hold buffers (r20: -18.9 ps over 104, +8.0 ps, 509)
