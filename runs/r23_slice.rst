@@ -112,3 +112,16 @@ parasitics each stage has:
      - -12.55 ps (47 endpoints)
      - +8.02 ps
      - 228 hold buffers (r20: -18.9 ps over 104, +8.0 ps, 509)
+
+A top on the placed slice
+-------------------------
+
+While the slice was being placed, the top was started on an abstract of the
+slice's placement (``make slice-abstract SLICE_ABSTRACT_SOURCE=3_place
+SLICE_ABSTRACT_VARIANT=base``, then ``make top-grt`` in a work folder of its
+own), to see the spine's new level queues early. Its tree's repair read
+-3,794 ps of setup and -4,186.9 ps of hold at ``u_slice2/cfg_wdata[18]``.
+The placed slice has no clock tree, so its views give the ``clk`` pin the
+whole unbuffered clock net as input capacitance (4,313 fF in the slow view),
+and the top's tree, driving that, reaches the slices some 4 ns late. The run was stopped in its tree step. Only
+the views of a slice with its tree (``4_cts`` or later) can start the top.
