@@ -263,11 +263,11 @@ reach that figure.
      - 
    * - r23
      - slice, 5a5208b (the five mends)
-     - clock tree and its repair; global route running when this row was written
-     - -48.2 ps after the tree's repair (flow's figure); -0.20 ps after placement
+     - global route and its repair; detailed route running when this row was written (second pass, 8,805 violations)
+     - -12.55 ps after the global route's repair (47 endpoints, flow's figure); -174.9 ps before it
      - 
-     - +7.9 ps (1,583 hold buffers)
-     - 
+     - +8.02 ps (flow's figure)
+     - 0
      - 
      - 18,571 (synthesis)
      - 87,825 synthesised

@@ -82,7 +82,10 @@ The layout
 ----------
 
 ``make slice`` (8 threads) started from synthesis on 5a5208b with r20's
-flow and ECO stage. Figures so far, SS for setup and FF for hold, with the
+flow and ECO stage. It took 48 minutes to the tree and 38 more to the end of
+the global route's repair. The detailed route's first pass took 43 minutes
+(28,849 violations) and its second more than an hour (8,805 violations at
+90%), about twice r20's times on the machine of that run. Figures so far, SS for setup and FF for hold, with the
 parasitics each stage has:
 
 .. list-table::

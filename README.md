@@ -29,7 +29,10 @@ event on eight level credits, a modify could send one level update more
 than the slice had credits, and a double error could wrap OCCUPANCY. Each
 has a test that fails on the RTL before the mends (996ba1c) and passes now.
 Both levels must be laid out again on this RTL. The slice's run on it (r23)
-was started from synthesis. No layout of the current RTL has been signed
+reached detailed routing with -12.55 ps of setup (47 endpoints) and +8.02 ps
+of hold after its global-route repair, with no overflow; its detailed route
+was in its second pass, at 8,805 violations, when this was written. The top
+has not been built on this RTL. No layout of the current RTL has been signed
 off yet, and the figures of the layout rows below come from r20's slice and
 r21's top, built on the RTL of 44071e5 and 65acd7a, before the mends.
 
