@@ -75,6 +75,9 @@ foreach level [lsort [dict keys $levels]] {
   lappend lines [format "%-9s %6d sinks, mean arrival %6.1f to %6.1f ps" $level [llength $means] \
     [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
 }
+set all_means [lmap row $rows { lindex $row 3 }]
+set mean_arrival [expr { [tcl::mathop::+ {*}$all_means] / [llength $all_means] }]
+lappend lines [format "mean arrival    %6.1f ps over every sink" $mean_arrival]
 lappend lines [format "insertion delay %6.1f ps (limit %.0f)" $insertion $insertion_limit]
 lappend lines [format "skew            %6.1f ps (limit %.0f)" $skew $skew_limit]
 lappend lines "latest sinks (late arrival):"
