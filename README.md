@@ -84,8 +84,8 @@ cycles, from its own starting state, where it loses none.
 | DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: DRC (333 of the 1,665 windows, the tool's draw) and LVS pass on r21's ECO layout and on both of r17's layouts; r18's slice (threshold swaps), r19's and r20's ECO layouts: DRC (76 windows) and LVS pass | slice r11, r18, r19 and r20; top r17 and r21 |
 | routing | no violation | both levels routed with no violation | r11, r19 and r20 (ECO layouts) and r17 (the `routing` check) |
 | scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 6,103 flops (routed netlists) | r21's ECO netlist on r20's, `scripts/flat_checks.sh final` (`scripts/scan_shift.sh`); r17 on r11 and r15 the same |
-| slice cells | about 27,000 (estimate) | 70,142 at 16 own-order entries; 83,883 synthesised and 96,112 placed (with taps and fill) in r10 | r03, r10 |
-| spine cells | about 16,000 (estimate) | 34,218; 37,869 routed | synthesis of RTL a4bd258, r09 |
+| slice cells | about 27,000 (estimate) | 87,825 synthesised on 5a5208b; 70,142 at 16 own-order entries in r03; 83,883 synthesised and 96,112 placed (with taps and fill) in r10 | r23, r03, r10 |
+| spine cells | about 16,000 (estimate) | 37,685 with 11-entry level queues (34,218 at a4bd258); 37,869 routed in r09 | synthesis of faf0f9d in CI's run, a4bd258, r09 |
 | SRAMs | 48 | 48 | design |
 | slice utilization at start | 53% | 49% | r04 |
 | die | about 340 x 364 um | 449.118 x 364.23 um | r05 |
