@@ -263,10 +263,10 @@ reach that figure.
      - 
    * - r23
      - slice, 5a5208b (the five mends)
-     - global route and its repair; detailed route running when this row was written (second pass, 8,805 violations)
-     - -12.55 ps after the global route's repair (47 endpoints, flow's figure); -174.9 ps before it
-     - 
-     - +8.02 ps (flow's figure)
+     - GDS, base layout signed off with ``--only slack,electrical,clocks`` (slack fails, electrical open, clocks pass); ECO stage running
+     - -34.0 ps (sign-off, base layout, 55 endpoints)
+     - -0.50 ns
+     - -5.9 ps (5 endpoints)
      - 0
      - 
      - 18,571 (synthesis)
@@ -286,7 +286,7 @@ Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
 ``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``,
 ``r17_top_routed.png``, ``r17_top_eco.png`` (after its ECO stage),
-``r19_slice_routed.png``, ``r20_slice_routed.png``, ``r20_slice_eco.png``, ``r21_top_eco.png``, ``r22_slice_eco.png``. r18
+``r19_slice_routed.png``, ``r20_slice_routed.png``, ``r20_slice_eco.png``, ``r21_top_eco.png``, ``r22_slice_eco.png``, ``r23_slice_routed.png``. r18
 has no picture of its own: it keeps r11's placement and wires.
 
 The top's figures in r05 leave out the paths inside the slices (the slice

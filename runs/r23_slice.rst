@@ -84,9 +84,10 @@ The layout
 ``make slice`` (8 threads) started from synthesis on 5a5208b with r20's
 flow and ECO stage. It took 48 minutes to the tree and 38 more to the end of
 the global route's repair. The detailed route's first pass took 43 minutes
-(28,849 violations) and its second more than an hour (8,805 violations at
-90%), about twice r20's times on the machine of that run. Figures so far, SS for setup and FF for hold, with the
-parasitics each stage has:
+(28,849 violations) and its second 70 (4,177 left), about twice r20's times
+on the machine of that run, and the route ended clean after 3 h 26 min.
+The figures are the flow's, SS for setup and FF for hold, with the
+parasitics each stage has, and sign-off's for the routed layout:
 
 .. list-table::
    :header-rows: 1
@@ -115,6 +116,10 @@ parasitics each stage has:
      - -12.55 ps (47 endpoints)
      - +8.02 ps
      - 228 hold buffers (r20: -18.9 ps over 104, +8.0 ps, 509)
+   * - detailed route
+     - -34.0 ps (sign-off)
+     - -5.9 ps (sign-off)
+     - 13 passes to 0 violations, 3 h 26 min, 32.1 GB peak (r20: 17 passes, 2 h 5 min, -44.4 ps, -6.0 ps)
 
 A top on the placed slice
 -------------------------
@@ -128,3 +133,40 @@ The placed slice has no clock tree, so its views give the ``clk`` pin the
 whole unbuffered clock net as input capacitance (4,313 fF in the slow view),
 and the top's tree, driving that, reaches the slices some 4 ns late. The run was stopped in its tree step. Only
 the views of a slice with its tree (``4_cts`` or later) can start the top.
+
+Sign-off of the base layout
+---------------------------
+
+``signoff run signoff/book_slice.toml --only slack,electrical,clocks -D
+slice_variant=base -j 4``, on 845817e's tree (the RTL of 5a5208b), shortened:
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed, 453 s
+           fail slew/func/SS: 15 pins over; worst pipeline/_70425_/A 0.3376 ns (at most 0.32), pipeline/_70658_/A 0.3376 ns (at most 0.32)
+   FAIL  slack        31 of 36 items passed, 454 s
+           fail setup/func/SS: -0.033958 ns (at least 0), pipeline/replay_cancel_q$_SDFF_PP0_/QN to
+           pipeline/s2_new_inwin$_DFFE_PP_/D; 55 of 20880 endpoints miss, by 0.5045 ns in all
+           fail hold/func/SS: -0.001706 ns (at least 0), scan_in[1] to pipeline/table_count[4][6]$_DFFE_PP_/SI; 1 of 20880 endpoints miss
+           fail hold/func/FF: -0.005916 ns (at least 0), pipeline/s3_op[33]$_DFFE_PP_/QN to pipeline/n_add[6]$_DFFE_PP_/D; 5 of 20880 endpoints miss
+   FAIL  clocks       10 of 11 items passed, 1067 s
+           fail pending/*: nothing fails under the pending row book_slice:clocks: remove the row
+
+(The shift lines repeat the func ones.) Every clock check passed: the worst
+clock pin slew at TT is 54.9 ps (r20: 62.2 ps at ``s6_code[64]``), and port
+skew is 26.5 ps at SS against 55.6 ps. The pending row for r20's clock pin
+was therefore removed. As in r20, the worst setup path is launched from a
+free register clocked at 371.6 ps into a gated one clocked at 313.2 ps. The
+slew misses are on two ``pipeline`` inputs, not on scan-enable pins as in
+r20, and read 302.8 ps at TT and 288.2 ps at FF.
+
+The ECO stage (threshold swaps, then repair, then every wire routed again)
+started at once. Its swaps took the flow's worst setup slack from -34.0 ps
+in their first round (189 endpoints under 10 ps, 1,148 cells swapped) to
+-1.4 ps in their fifth. Its detailed route, which took 1 h 35 min to 2 h on
+r20's machine, had not ended when this record was written, so the ECO
+layout has no figures and the top has not been built on these views.
+
+.. image:: r23_slice_routed.png
+
+The base layout (``scripts/layout_picture.py`` on its ``6_final.def``).

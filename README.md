@@ -29,10 +29,12 @@ event on eight level credits, a modify could send one level update more
 than the slice had credits, and a double error could wrap OCCUPANCY. Each
 has a test that fails on the RTL before the mends (996ba1c) and passes now.
 Both levels must be laid out again on this RTL. The slice's run on it (r23)
-reached detailed routing with -12.55 ps of setup (47 endpoints) and +8.02 ps
-of hold after its global-route repair, with no overflow; its detailed route
-was in its second pass, at 8,805 violations, when this was written. The top
-has not been built on this RTL. No layout of the current RTL has been signed
+routed clean from synthesis, and its base layout signed off with `--only
+slack,electrical,clocks` reads setup -34.0 ps (55 endpoints) at SS, hold
+-5.9 ps (5 endpoints) at FF and 15 pins over the slew limit at SS (worst
+337.6 ps), with every clock check passing. Its ECO stage, which closed the
+same kind of misses on r20, was still routing when this was written, so no
+ECO layout, abstract or top of the current RTL exists yet. No layout of the current RTL has been signed
 off yet, and the figures of the layout rows below come from r20's slice and
 r21's top, built on the RTL of 44071e5 and 65acd7a, before the mends.
 
