@@ -162,10 +162,23 @@ r20, and read 302.8 ps at TT and 288.2 ps at FF.
 
 The ECO stage (threshold swaps, then repair, then every wire routed again)
 started at once. Its swaps took the flow's worst setup slack from -34.0 ps
-in their first round (189 endpoints under 10 ps, 1,148 cells swapped) to
--1.4 ps in their fifth. Its detailed route, which took 1 h 35 min to 2 h on
-r20's machine, had not ended when this record was written, so the ECO
-layout has no figures and the top has not been built on these views.
+(189 endpoints under 10 ps, 1,148 cells swapped in the first round) to
++10.41 ps in ten rounds, with SLVT at 6.5% of 96,455 cells. The repair then
+put 35 buffers on 24 nets for slew and 97 hold buffers in, for an estimated
++10.41 ps of setup and +8.01 ps of hold before routing (132 cells new or
+resized, 96,905 nets to route again):
+
+.. code-block:: text
+
+   [INFO FLW-0960] after the threshold swaps: RVT 57027, LVT 33171, SLVT 6257 (6.5% of 96455 cells)
+   [INFO FLW-0985] after repair, before routing (changed nets estimated):
+   worst slack max 10.41
+   worst slack min 8.01
+
+Its detailed route, which took 1 h 35 min to 2 h on r20's machine, was in
+its first pass (6,049 violations at 30%) when this record was written, so
+the ECO layout has no sign-off figures and the top has not been built on
+its views.
 
 .. image:: r23_slice_routed.png
 
