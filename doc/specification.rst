@@ -196,8 +196,9 @@ an entry, on every matching entry at once:
   to be behind, it changes nothing.
 * The same of an order of unknown position applies the pro-rata rule below.
 * An execution of the own order sets ahead to 0, except outside the window,
-  where ahead stays unknown. Its full execution or cancel closes the entry, which is freed once the closed update is sent. A
-  partial cancel of the own order changes nothing.
+  where ahead stays unknown. Its full execution or cancel closes the entry,
+  which is freed once the closed update is sent. A partial cancel of the
+  own order changes nothing.
 
 Pro-rata rule. With q the quantity removed, T the level total before the
 event and A the entry's ahead in 1/64 units: if q >= T, A becomes 0.
@@ -448,11 +449,11 @@ that fill at most 80% of the candidate slots their hashes reach, or at most
 one every eight cycles, with ids that fill at most 92%. For example, 768
 sequential ids reach all 1,024 slots (75%), ids that differ only in bits 12
 to 21 reach 960 (80%), and ids that differ only in bits 30 to 39 reach 832
-(92%), because the hashes of two ways have rank 7 or less on those bits.
-Between the two rates the outcome depends on the random choices, and such
-92% ids at one add every six cycles can lose an add. An add that finds all four slots and
-the stash full is lost, counted in ``ADD_OVERFLOW``, and marks its
-instrument stale.
+(92%), because one way's hash has rank 7 on those bits and the ids reach
+only 192 slots of another. Between the two rates the outcome depends on the
+random choices, and such 92% ids at one add every six cycles can lose an
+add. An add that finds all four slots and the stash full is lost, counted in
+``ADD_OVERFLOW``, and marks its instrument stale.
 
 Instrument enable, stale and window moves
 -----------------------------------------
@@ -468,7 +469,7 @@ bank is zero. A scrubber retires words of old epochs in idle slots, and
 An enable of an instrument whose older epoch is not yet retired completes its
 APB write only when it is. While such an enable waits, the scrubber takes
 every second open issue slot of the slice ahead of notifies and events, so
-the slice takes at most one event every four cycles for the time being. The
+the slice takes at most one event every four cycles during the wait. The
 epoch is retired within two passes of the scrubber over the 256 sets (the
 rest of a pass that started before the epoch advanced, and one full pass),
 which is at most 1,024 open issue slots. The APB write therefore completes
