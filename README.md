@@ -55,8 +55,9 @@ first estimate of the port budgets, and the clock tree misses its skew and
 insertion targets at 209.9 ps and 755.5 ps at SS.
 
 Each open item has its figure in `signoff/pending`, and the RTL is not
-frozen. `make ci` passed 8 of 8 steps in a clean clone of faf0f9d with an
-empty HOME (39 min, beside the slice's flow on 8 threads).
+frozen. `make ci` passed 8 of 8 steps in a clean clone of 8a7914f with an
+empty HOME (38 min 53 s, beside the slice's ECO route on 8 threads), as it
+had on faf0f9d.
 
 The random way choice leaves one limit of the table's capacity to chance.
 Ids that reach only 832 of the 1,024 candidate slots (ids that differ only
@@ -73,8 +74,8 @@ cycles, from its own starting state, where it loses none.
 | event-to-update latency, each slice | at most 16 cycles | 16, 16, 16, 16 (worst: first pro-rata update with the issue slot closed) | `signoff run --only lock,design,bench,coverage,mutants` at both levels in CI's run of faf0f9d |
 | cycles per event, one saturated slice | 2.0 | 2.00 (workload), and at most 2.02 for 1,000 price-changing modifies in a row (`test=saturation`) | same run |
 | bench runs | all pass | 11 of 11 on the RTL of faf0f9d at both levels, and the slice's level-credit bench (`scripts/slice_credit.sh`); on routed netlists only for the RTL before the mends (gatesim, 22 of 22, r20's ECO layout; the top's r15) | CI's run of faf0f9d; full `signoff run` of r20's ECO layout (tree of 65acd7a); r15's top, RTL of f993fc2 |
-| coverage, lines and branches | 90% | slice 99.1% and 98.7%, top 99.2% and 98.7% | CI's run of faf0f9d |
-| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20 (survivor 108); top 29 of 30 and 18 of 20 in CI's run (survivors 13, 103 and 107), then 29 of 30 and 19 of 20 once `test=enable` timed the waiting enable in every slice (survivors 13 and 107) | CI's run of faf0f9d; `--only lock,design,bench,mutants` at the top on 4db7334; survivors in runs/README.rst |
+| coverage, lines and branches | 90% | slice 99.1% and 98.7%, top 99.2% and 98.7% | CI's runs of faf0f9d and 8a7914f |
+| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20 (survivor 108); top 29 of 30 and 19 of 20 (survivors 13 and 107; on faf0f9d, before `test=enable` timed the waiting enable in every slice, 103 survived too) | CI's run of 8a7914f; survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh` in CI's run of faf0f9d |
 | slice setup and hold, extracted, SS and FF | no negative slack | r20's ECO layout (RTL of 44071e5, before the mends): setup +4.8 ps at SS, hold +5.5 ps at FF; its base layout: -44.4 ps (107 endpoints) and -6.0 ps (3); r19's ECO layout: -11.5 ps (1 endpoint) and +7.8 ps; r11: -78.1 ps and -15.5 ps | full `signoff run` of r20's ECO layout (tree of 65acd7a); r20 base, `--only slack,electrical,clocks -D slice_variant=base` from c79b5c8; r19 and r11 |
 | top setup and hold, extracted, slices as views | no negative slack | r21's ECO layout on r20's ECO views: setup +87.7 ps at SS, hold +3.0 ps at FF; its base layout: hold -3.7 ps at FF on 2 endpoints; r17's ECO layout: +26.3 ps and +4.7 ps | full `signoff run` of r21's ECO layout (tree of 57fe58e); r21 base, `--only slack,electrical,clocks -D top_variant=base`; r17 |
