@@ -96,13 +96,14 @@ export SKIP_REPORT_METRICS = 1
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CLOCK_SPINE_DELAY_STAGES = 0
 # Arrival of the slice's port registers from its clock pin at SS: the spine's
-# registers talk only to these. On r11's routed slice, with the flow's
-# extraction, their median is 300 ps at the inputs and 309 ps at the outputs
-# (all registers 322 ps). r10's figure of 375 ps came from its global-route
-# database with clock wires estimated on M5, and r09 missed hold by 30.7 ps
-# from slice outputs into the spine when the two disagreed.
+# registers talk only to these. scripts/slice_port_arrival.tcl reads their
+# median on a routed slice with the flow's extraction: 325.5 ps at the inputs
+# (281 registers) and 325.0 ps at the outputs (190) on r23's base layout,
+# against 300 and 309 ps on r11's. r10's figure of 375 ps came from its
+# global-route database with clock wires estimated on M5, and r09 missed hold
+# by 30.7 ps from slice outputs into the spine when the two disagreed.
 # clock_balance.tcl delays the spine to this figure.
-export SLICE_CLOCK_INSERTION_PS = 305
+export SLICE_CLOCK_INSERTION_PS = 325
 # Clock gates are cloned as in the slice (pre_cts.tcl, sourced by
 # clock_tree.tcl). The event-queue entries' gates sat up to 60 um from their
 # 130 registers, and the trees below them left 130 ps of clock slew at TT on
