@@ -57,6 +57,11 @@ SLICE_ABSTRACT_SOURCE ?= 6_final
 SLICE_ECO := $(SLICE_WORK)/results/asap7/book_slice/eco
 SLICE_ABSTRACT_VARIANT ?= eco
 SLICE_VIEWS_DIR := $(SLICE_WORK)/results/asap7/book_slice/$(SLICE_ABSTRACT_VARIANT)
+# The top is placed and routed on the views of the slice's base routed
+# layout, so that it can run while the slice's ECO stage routes. The ECO
+# keeps the slice's pins, outline and clock tree. Sign-off reads the views of
+# the ECO layout (signoff/vauxite_ob.toml).
+TOP_SLICE_VIEWS_DIR ?= $(SLICE_WORK)/results/asap7/book_slice/base
 
 # vauxite_ob
 TOP_CONFIG := flow/vauxite_ob/config.mk
@@ -68,9 +73,9 @@ TOP_FLOORPLAN := $(TOP_WORK)/floorplan
 TOP_FLOW := $(sort $(wildcard flow/vauxite_ob/*))
 
 # The slice abstract that the top is built on
-SLICE_LEF ?= $(SLICE_VIEWS_DIR)/book_slice.lef
-SLICE_LIB_SLOW ?= $(SLICE_VIEWS_DIR)/book_slice_slow.lib
-SLICE_LIB_FAST ?= $(SLICE_VIEWS_DIR)/book_slice_fast.lib
+SLICE_LEF ?= $(TOP_SLICE_VIEWS_DIR)/book_slice.lef
+SLICE_LIB_SLOW ?= $(TOP_SLICE_VIEWS_DIR)/book_slice_slow.lib
+SLICE_LIB_FAST ?= $(TOP_SLICE_VIEWS_DIR)/book_slice_fast.lib
 SLICE_GDS ?= $(SLICE_ECO)/6_final.gds
 SLICE_VIEWS := $(SLICE_LEF) $(SLICE_LIB_SLOW) $(SLICE_LIB_FAST)
 TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOORPLAN_DIR=$(TOP_FLOORPLAN) \
@@ -79,7 +84,7 @@ TOP_ECO := $(TOP_WORK)/results/asap7/vauxite_ob/eco
 
 .PHONY: synth slice slice-synth slice-gp slice-place slice-cts slice-route slice-final slice-eco slice-vt slice-abstract
 .PHONY: top top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco place bench ci signoff early check-floorplan bumps clean
-.PHONY: slice-credit
+.PHONY: slice-credit slice-views-base
 
 # Synthesis of both levels
 synth: slice-synth top-synth
@@ -171,13 +176,17 @@ slice-vt: slice-final
 SLICE_ABSTRACT := $(SLICE_ORFS) FLOW_VARIANT=$(SLICE_ABSTRACT_VARIANT) ABSTRACT_SOURCE=$(SLICE_ABSTRACT_SOURCE) run RUN_SCRIPT=$(abspath flow/book_slice/abstract.tcl)
 
 slice-abstract:
-	$(call stage,$(SLICE_STAMPS)/abstract,$(SLICE_VIEWS_DIR)/$(SLICE_ABSTRACT_SOURCE).odb flow/book_slice/abstract.tcl $(SLICE_CONFIG) $(SLICE_SDC),$(SLICE_ABSTRACT_SOURCE) $(SLICE_ABSTRACT_VARIANT),\
+	$(call stage,$(SLICE_STAMPS)/abstract_$(SLICE_ABSTRACT_VARIANT),$(SLICE_VIEWS_DIR)/$(SLICE_ABSTRACT_SOURCE).odb flow/book_slice/abstract.tcl $(SLICE_CONFIG) $(SLICE_SDC),$(SLICE_ABSTRACT_SOURCE) $(SLICE_ABSTRACT_VARIANT),\
 	  $(SLICE_ABSTRACT) CORNERS=slow RUN_LOG_NAME_STEM=abstract_slow && \
 	  $(SLICE_ABSTRACT) CORNERS=fast RUN_LOG_NAME_STEM=abstract_fast && \
 	  $(SLICE_ABSTRACT) CORNERS=typical RUN_LOG_NAME_STEM=abstract_typical)
 
 slice: slice-eco
 	$(MAKE) --no-print-directory slice-abstract
+
+# Views of the base routed layout, for the top's flow
+slice-views-base: slice-final
+	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=6_final SLICE_ABSTRACT_VARIANT=base
 
 # Top level
 # Synthesis treats book_slice as a black box and needs none of its views.
@@ -233,12 +242,13 @@ top-eco: top-final
 	    $(TOP_ORFS) NUM_CORES=8 $(ECO_ALL_RUN) ECO_SOURCE=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) && \
 	  $(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
-top: top-eco
+top: slice-views-base
+	$(MAKE) --no-print-directory top-eco
 
 # Both levels through placement, the top on an abstract of the placed slice
 place: slice-place
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=3_place SLICE_ABSTRACT_VARIANT=base
-	$(MAKE) --no-print-directory top-place SLICE_ABSTRACT_VARIANT=base
+	$(MAKE) --no-print-directory top-place
 
 # Floorplan and scan targets on the placed top
 check-floorplan:
@@ -325,7 +335,7 @@ ci-top-synth: top-synth
 # floorplan and scan targets, and sign-off's early checks
 ci-top-floorplan:
 	$(MAKE) --no-print-directory slice-abstract SLICE_ABSTRACT_SOURCE=3_3_place_gp SLICE_ABSTRACT_VARIANT=base
-	$(MAKE) --no-print-directory top-place SLICE_ABSTRACT_VARIANT=base
+	$(MAKE) --no-print-directory top-place
 	openroad -python -exit scripts/check_floorplan.py vauxite_ob $(TOP_RESULTS)/3_place.odb $(TOP_CONFIG)
 	signoff run signoff/vauxite_ob.toml --early $(TOP_RESULTS)/3_place.odb -D slice_views=$(SLICE_WORK)/results/asap7/book_slice/base --out $(BUILD)/ci/early_vauxite_ob
 
