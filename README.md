@@ -32,11 +32,17 @@ Both levels must be laid out again on this RTL. The slice's run on it (r23)
 routed clean from synthesis, and its base layout signed off with `--only
 slack,electrical,clocks` reads setup -34.0 ps (55 endpoints) at SS, hold
 -5.9 ps (5 endpoints) at FF and 15 pins over the slew limit at SS (worst
-337.6 ps), with every clock check passing. Its ECO stage, which closed the
-same kind of misses on r20, was still routing when this was written, so no
-ECO layout, abstract or top of the current RTL exists yet. No layout of the current RTL has been signed
-off yet, and the figures of the layout rows below come from r20's slice and
-r21's top, built on the RTL of 44071e5 and 65acd7a, before the mends.
+337.6 ps), with every clock check passing. Its ECO stage was cut off in its
+detailed route when the machine of that run was replaced, and was started
+again from the base layout; it was still routing when this was written. The
+top (r24) is built on the views of r23's base layout (`make
+slice-views-base`), which the ECO stage leaves unchanged at the pins and the
+clock tree. It was placed, given its clock tree and routed globally with no
+overflow (525,322 um; setup +89.4 ps and hold +5.0 ps in the flow's estimate
+after the tree), and waits for memory to route in detail. No layout of the
+current RTL has been signed off yet, and the figures of the layout rows
+below come from r20's slice and r21's top, built on the RTL of 44071e5 and
+65acd7a, before the mends.
 
 The slice: a full `signoff run` of r20's ECO layout passed 23 checks,
 slack among them (setup +4.8 ps at SS, hold +5.5 ps at FF), with bench,
@@ -55,9 +61,9 @@ first estimate of the port budgets, and the clock tree misses its skew and
 insertion targets at 209.9 ps and 755.5 ps at SS.
 
 Each open item has its figure in `signoff/pending`, and the RTL is not
-frozen. `make ci` passed 8 of 8 steps in a clean clone of 8a7914f with an
-empty HOME (38 min 53 s, beside the slice's ECO route on 8 threads), as it
-had on faf0f9d.
+frozen. `make ci` passed 8 of 8 steps in a clean clone of 5194a31 with an
+empty HOME (47 min 38 s, beside the slice's ECO route on 8 threads), as it
+had on faf0f9d and 8a7914f.
 
 The random way choice leaves one limit of the table's capacity to chance.
 Ids that reach only 832 of the 1,024 candidate slots (ids that differ only
@@ -122,8 +128,12 @@ both levels. The last line counts the steps that passed and failed.
 
 `make place` builds both levels through placement. `make slice` builds the
 slice to GDS, runs its ECO stage and writes its abstract (LEF and a Liberty
-view per corner, each in a session of its own); `make top` then builds the
-top to GDS with the slice's GDS merged in, and runs its own ECO stage. The
+view per corner, each in a session of its own). `make top` writes the same
+views of the slice's base routed layout (`make slice-views-base`), builds
+the top to GDS on them with the slice's ECO GDS merged in once it exists,
+and runs its own ECO stage. The slice's ECO stage keeps the slice's pins,
+outline and clock tree, so the top can be built while it routes, and
+sign-off reads the views of the ECO layout. The
 slice's ECO stage first moves the cells of paths under 10 ps of setup slack
 to faster thresholds (`flow/common/eco_vt.tcl`, in a session of its own);
 the platform draws the three thresholds with the same outline and pins, so
