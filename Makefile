@@ -234,15 +234,24 @@ top-final: top-route
 	  $(TOP_ORFS) do-finish do-gds)
 
 # ECO on the routed top, as for the slice
+# Its repair times the slices by the views of their ECO layout, which
+# sign-off reads. On r23 those moved the functional ports' arcs by at most
+# 5.1 ps at SS and 2.9 ps at FF from the base layout's views
+# (runs/r24/view_shift.py).
+TOP_ECO_VIEWS := $(addprefix $(SLICE_VIEWS_DIR)/,book_slice.lef book_slice_slow.lib book_slice_fast.lib)
+TOP_ECO_ORFS := $(ORFS) DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_WORK) FLOORPLAN_DIR=$(TOP_FLOORPLAN) \
+  SLICE_LEF=$(word 1,$(TOP_ECO_VIEWS)) SLICE_LIB_SLOW=$(word 2,$(TOP_ECO_VIEWS)) SLICE_LIB_FAST=$(word 3,$(TOP_ECO_VIEWS)) \
+  SLICE_GDS=$(SLICE_GDS)
+
 top-eco: top-final
-	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/final $(ECO_INPUTS) $(TOP_CONFIG),$(ECO_ALL_RUN),\
+	$(call stage,$(TOP_STAMPS)/eco,$(TOP_STAMPS)/final $(ECO_INPUTS) $(TOP_CONFIG) $(TOP_ECO_VIEWS),$(ECO_ALL_RUN),\
 	  rm -rf $(TOP_ECO) $(TOP_WORK)/logs/asap7/vauxite_ob/eco $(TOP_WORK)/reports/asap7/vauxite_ob/eco && \
 	  mkdir -p $(TOP_ECO) && \
 	  $(ECO_RETRY) $(TOP_WORK)/logs/asap7/vauxite_ob/eco/eco.log \
-	    $(TOP_ORFS) NUM_CORES=8 $(ECO_ALL_RUN) ECO_SOURCE=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) && \
-	  $(TOP_ORFS) FLOW_VARIANT=eco do-finish do-gds)
+	    $(TOP_ECO_ORFS) NUM_CORES=8 $(ECO_ALL_RUN) ECO_SOURCE=$(abspath $(TOP_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(TOP_RESULTS)/6_final.spef) && \
+	  $(TOP_ECO_ORFS) FLOW_VARIANT=eco do-finish do-gds)
 
-top: slice-views-base
+top: slice-views-base slice
 	$(MAKE) --no-print-directory top-eco
 
 # Both levels through placement, the top on an abstract of the placed slice

@@ -131,9 +131,11 @@ slice to GDS, runs its ECO stage and writes its abstract (LEF and a Liberty
 view per corner, each in a session of its own). `make top` writes the same
 views of the slice's base routed layout (`make slice-views-base`), builds
 the top to GDS on them with the slice's ECO GDS merged in once it exists,
-and runs its own ECO stage. The slice's ECO stage keeps the slice's pins,
-outline and clock tree, so the top can be built while it routes, and
-sign-off reads the views of the ECO layout. The
+and runs its own ECO stage, whose repair times the slices by the views of
+their ECO layout, as sign-off does. The slice's ECO stage keeps the slice's
+pins, outline and clock tree, so the top can be built while it routes; on
+r23 it moved the functional ports' timing arcs by at most 5.1 ps at SS and
+2.9 ps at FF (`runs/r24/view_shift.py`). The
 slice's ECO stage first moves the cells of paths under 10 ps of setup slack
 to faster thresholds (`flow/common/eco_vt.tcl`, in a session of its own);
 the platform draws the three thresholds with the same outline and pins, so
