@@ -263,14 +263,24 @@ reach that figure.
      - 
    * - r23
      - slice, 5a5208b (the five mends)
-     - GDS, base layout signed off with ``--only slack,electrical,clocks`` (slack fails, electrical open, clocks pass); ECO stage running
-     - -34.0 ps (sign-off, base layout, 55 endpoints)
-     - -0.50 ns
-     - -5.9 ps (5 endpoints)
+     - ECO layout with every wire routed again (4 h 2 min), full ``signoff run``; base layout signed off with ``--only slack,electrical,clocks`` (slack fails, electrical open, clocks pass)
+     - +5.0 ps (sign-off, ECO layout); base layout -34.0 ps (55 endpoints)
+     - 0 (base: -0.50 ns)
+     - +5.3 ps (ECO); base -5.9 ps (5 endpoints)
      - 0
-     - 
+     - see ``r23_slice.rst``
      - 18,571 (synthesis)
-     - 87,825 synthesised
+     - 87,825 synthesised (6.5% SLVT after the swaps)
+   * - r24
+     - top, 637b019 (RTL of 5a5208b), on r23's base views; ECO stage on its ECO views
+     - see ``r24_top.rst``
+     - +89.4 ps (flow, after the tree)
+     - 
+     - +5.0 ps (flow, after the tree)
+     - 0 (global route)
+     - 
+     - 
+     - 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
@@ -279,14 +289,14 @@ tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
 the floorplan trials r12 and r13), ``r14_slice_trial.rst``,
 ``r15_top_route.rst``, ``r16_slice_trial.rst``, ``r17_top.rst`` (with
-its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``, ``r21_top.rst``, ``r22_slice.rst``, ``r23_slice.rst``; r18 is recorded in
+its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``, ``r21_top.rst``, ``r22_slice.rst``, ``r23_slice.rst``, ``r24_top.rst``; r18 is recorded in
 ``r11_slice.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
 ``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``,
 ``r17_top_routed.png``, ``r17_top_eco.png`` (after its ECO stage),
-``r19_slice_routed.png``, ``r20_slice_routed.png``, ``r20_slice_eco.png``, ``r21_top_eco.png``, ``r22_slice_eco.png``, ``r23_slice_routed.png``. r18
+``r19_slice_routed.png``, ``r20_slice_routed.png``, ``r20_slice_eco.png``, ``r21_top_eco.png``, ``r22_slice_eco.png``, ``r23_slice_routed.png``, ``r23_slice_eco.png``. r18
 has no picture of its own: it keeps r11's placement and wires.
 
 The top's figures in r05 leave out the paths inside the slices (the slice

@@ -175,10 +175,56 @@ resized, 96,905 nets to route again):
    worst slack max 10.41
    worst slack min 8.01
 
-Its detailed route, which took 1 h 35 min to 2 h on r20's machine, was in
-its first pass (6,049 violations at 30%) when this record was written, so
-the ECO layout has no sign-off figures and the top has not been built on
-its views.
+That detailed route was cut off in its second pass when the machine was
+replaced. ``make slice`` ran the stage again from its start on the next
+machine (the stamps of the flow's stages were kept, so only the ECO stage and
+the abstract ran). The swaps and the repair gave the same figures as above,
+and the route of every signal net took 4 h 2 min on 8 threads (51, 82, 57
+and 27 minutes for its first four passes, with CI and the top's flow beside
+it), ended with 0 violations at 813,881 um, and peaked at 35.1 GB.
+
+ECO layout
+----------
+
+``signoff run signoff/book_slice.toml -j 6 --record`` on the ECO layout
+(tree of 637b019 with the two pending rows of the slice removed) passed
+slack and electrical for the first time on the mended RTL. Worst figures per
+mode and corner, from its reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - setup SS
+     - setup TT
+     - setup FF
+     - hold SS
+     - hold TT
+     - hold FF
+   * - func
+     - +5.0 ps
+     - +227.4 ps
+     - +343.5 ps
+     - +11.4 ps
+     - +11.7 ps
+     - +5.3 ps
+   * - shift
+     - +5,617 ps
+     - +5,721 ps
+     - +5,778 ps
+     - +11.4 ps
+     - +11.7 ps
+     - +5.3 ps
+
+The worst setup path runs from ``own_entries/s5_removed[8]`` to
+``own_entries/entry_ahead[14][8]``, the worst hold path between two bits of
+``pipeline/own_s4_removed``. The worst slew at SS is 290.5 ps against 320 ps
+(``pipeline/place28122/A``). The ECO layout's views moved the functional
+ports' arcs by at most 5.1 ps from the base layout's (``runs/r24_top.rst``).
+
+.. image:: r23_slice_eco.png
+
+The ECO layout (``scripts/layout_picture.py`` on its ``6_final.def``).
 
 .. image:: r23_slice_routed.png
 
