@@ -28,30 +28,27 @@ orders with structured ids, price-changing modifies ran at 2.49 cycles per
 event on eight level credits, a modify could send one level update more
 than the slice had credits, and a double error could wrap OCCUPANCY. Each
 has a test that fails on the RTL before the mends (996ba1c) and passes now.
-Both levels must be laid out again on this RTL. The slice's run on it (r23)
-routed clean from synthesis, and its base layout signed off with `--only
-slack,electrical,clocks` reads setup -34.0 ps (55 endpoints) at SS, hold
--5.9 ps (5 endpoints) at FF and 15 pins over the slew limit at SS (worst
-337.6 ps), with every clock check passing. Its ECO stage was cut off in its
-detailed route when the machine of that run was replaced, and was started
-again from the base layout; it was still routing when this was written. The
-top (r24) is built on the views of r23's base layout (`make
-slice-views-base`), which the ECO stage leaves unchanged at the pins and the
-clock tree. It was placed, given its clock tree and routed globally with no
-overflow (525,322 um; setup +89.4 ps and hold +5.0 ps in the flow's estimate
-after the tree), and waits for memory to route in detail. No layout of the
-current RTL has been signed off yet, and the figures of the layout rows
-below come from r20's slice and r21's top, built on the RTL of 44071e5 and
-65acd7a, before the mends.
+The slice's run on this RTL (r23) routed clean from synthesis, and its ECO
+stage (threshold swaps, repair, every wire routed again) routed clean too.
+A full `signoff run` of the ECO layout passes slack in both modes at every
+corner (setup +5.0 ps at SS, hold +5.3 ps at FF), electrical (worst slew
+290.5 ps at SS against 320 ps), clocks, routing, LVS and equivalence; its
+remaining checks were still running when this was written
+(runs/r23_slice.rst). The top (r24) is built on the views of r23's base
+layout (`make slice-views-base`), which the ECO stage leaves unchanged at
+the pins and the clock tree. It was placed, given its clock tree and routed
+globally with no overflow (525,322 um; setup +89.4 ps and hold +5.0 ps in
+the flow's estimate after the tree), and was in detailed routing when this
+was written, so no top of the current RTL has been signed off, nor its flat
+timing and clock tree measured. The top's figures below come from r21,
+built on r20's slice with the RTL of 44071e5 and 65acd7a, before the mends.
 
-The slice: a full `signoff run` of r20's ECO layout passed 23 checks,
-slack among them (setup +4.8 ps at SS, hold +5.5 ps at FF), with bench,
-gatesim, equivalence, DRC, LVS, routing, power and IR (0.70%). Two checks
-were open. Six scan-enable pins of clock gates were over the 320 ps slew
-limit at SS (worst 330.8 ps), and one clock pin read 61.0 ps of slew at TT
-against 60 ps. r22 tried an ECO for those two and came out far worse
-(runs/r22_slice.rst). Its scripts are kept in runs/r22/, outside the build
-and CI; they run in the tree of 1229173.
+r20's slice, before the mends, passed 23 checks of a full `signoff run`
+and left electrical and clocks open (six clock-gate enable pins over the
+slew limit, one clock pin at 61.0 ps of slew at TT). r22 tried an ECO for
+those two and came out far worse (runs/r22_slice.rst). Its scripts are kept
+in runs/r22/, outside the build and CI; they run in the tree of 1229173.
+r23's ECO layout has neither miss.
 
 The top: r21's ECO layout (on r20's views) passed 28 checks of a full
 `signoff run` and ended at SIGNOFF OPEN with only levels and record open.
@@ -83,7 +80,7 @@ cycles, from its own starting state, where it loses none.
 | coverage, lines and branches | 90% | slice 99.1% and 98.7%, top 99.2% and 98.7% | CI's runs of faf0f9d and 8a7914f |
 | mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20 (survivor 108); top 29 of 30 and 19 of 20 (survivors 13 and 107; on faf0f9d, before `test=enable` timed the waiting enable in every slice, 103 survived too) | CI's run of 8a7914f; survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh` in CI's run of faf0f9d |
-| slice setup and hold, extracted, SS and FF | no negative slack | r20's ECO layout (RTL of 44071e5, before the mends): setup +4.8 ps at SS, hold +5.5 ps at FF; its base layout: -44.4 ps (107 endpoints) and -6.0 ps (3); r19's ECO layout: -11.5 ps (1 endpoint) and +7.8 ps; r11: -78.1 ps and -15.5 ps | full `signoff run` of r20's ECO layout (tree of 65acd7a); r20 base, `--only slack,electrical,clocks -D slice_variant=base` from c79b5c8; r19 and r11 |
+| slice setup and hold, extracted, SS and FF | no negative slack | r23's ECO layout (RTL of 5a5208b): setup +5.0 ps at SS, hold +5.3 ps at FF; its base layout: -34.0 ps (55 endpoints) and -5.9 ps (5); r20's ECO layout (before the mends): +4.8 ps and +5.5 ps | full `signoff run` of r23's ECO layout (tree of 637b019); r23 base, `--only slack,electrical,clocks -D slice_variant=base`; r20 |
 | top setup and hold, extracted, slices as views | no negative slack | r21's ECO layout on r20's ECO views: setup +87.7 ps at SS, hold +3.0 ps at FF; its base layout: hold -3.7 ps at FF on 2 endpoints; r17's ECO layout: +26.3 ps and +4.7 ps | full `signoff run` of r21's ECO layout (tree of 57fe58e); r21 base, `--only slack,electrical,clocks -D top_variant=base`; r17 |
 | flat timing across both levels, extracted | no negative slack | setup +6.0 ps (SS, func), hold +3.0 ps (FF, func and shift); the script fails on the port budgets alone (see slice_budgets in `signoff/pending`); r17 on r18: -42.5 ps and -15.5 ps | r21's ECO layout on r20's ECO layout, `scripts/flat_checks.sh final` (`scripts/flat_timing.tcl`) |
 | clock skew across both levels | at most 100 ps | 209.9 ps at SS (r17: 249.3 ps, r15: 247.5 ps) | r21 on r20, `scripts/clock_tree.tcl` |
