@@ -187,9 +187,34 @@ ECO layout
 ----------
 
 ``signoff run signoff/book_slice.toml -j 6 --record`` on the ECO layout
-(tree of 637b019 with the two pending rows of the slice removed) passed
-slack and electrical for the first time on the mended RTL. Worst figures per
-mode and corner, from its reports:
+(tree of 637b019 with the two pending rows of the slice removed, 53 min,
+beside the top's detailed route) passed 26 checks, slack and electrical
+among them for the first time on the mended RTL, and failed one:
+
+.. code-block:: text
+
+   PASS  gatesim      22 of 22 items passed, 2543 s
+   PASS  drc          3 of 3 items passed, 2930 s
+   PASS  mutants      2 of 2 items passed, 3045 s
+   FAIL  rtl          4 of 6 items passed, 3174 s
+           fail registers: 240 of 9744 registers' next states differ from the RTL: registers.increment[3], level_path.w_update, own_entries.prorata.partial_sum[10], ...
+           error macros: 81 of 1724 macro inputs are undecided, with differences elsewhere: pipeline.g_way[3].way.ram/addr_in[0], ...
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL book_slice (not signed off): 26 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The check's ``points.txt`` lists one register that differs
+(``registers.increment[3]``, the increment of the double-error count), 239
+unmatched, 703 undecided, and 14 registers present on one side only. Among
+the RTL's, ``pipeline.writeback_double_q`` has the same next state and reset
+as ``lost_inc_q``, which the mend of the double-error occupancy added, and
+the synthesised netlist has one flop for both; the differing increment is
+the sum that reads it. No RTL has changed since 5a5208b, and the same run
+passed equiv (the final netlist against the synthesised one) and gatesim
+(22 runs of the bench on the final netlist, the ECC runs among them). The
+cause is not settled, so the row ``book_slice:rtl`` in ``signoff/pending``
+keeps the check open. r20's run passed it on the RTL before the mends.
+
+Worst timing figures per mode and corner, from its reports:
 
 .. list-table::
    :header-rows: 1
