@@ -30,11 +30,14 @@ than the slice had credits, and a double error could wrap OCCUPANCY. Each
 has a test that fails on the RTL before the mends (996ba1c) and passes now.
 The slice's run on this RTL (r23) routed clean from synthesis, and its ECO
 stage (threshold swaps, repair, every wire routed again) routed clean too.
-A full `signoff run` of the ECO layout passes slack in both modes at every
-corner (setup +5.0 ps at SS, hold +5.3 ps at FF), electrical (worst slew
-290.5 ps at SS against 320 ps), clocks, routing, LVS and equivalence; its
-remaining checks were still running when this was written
-(runs/r23_slice.rst). The top (r24) is built on the views of r23's base
+A full `signoff run` of the ECO layout passed 26 checks, among them slack
+in both modes at every corner (setup +5.0 ps at SS, hold +5.3 ps at FF),
+electrical (worst slew 290.5 ps at SS against 320 ps), clocks, gatesim,
+equivalence, DRC, LVS, IR and mutants. It failed rtl: one register's next
+state (the double-error count's increment) differs from the RTL beside a
+register that synthesis merged with its twin, while equiv and the
+gate-level runs pass; the cause is not settled (runs/r23_slice.rst, and
+`book_slice:rtl` in `signoff/pending`). The top (r24) is built on the views of r23's base
 layout (`make slice-views-base`), which the ECO stage leaves unchanged at
 the pins and the clock tree. It was placed, given its clock tree and routed
 globally with no overflow (525,322 um; setup +89.4 ps and hold +5.0 ps in
