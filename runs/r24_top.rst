@@ -71,3 +71,52 @@ Base layout
      - 17 min
      - 525,322 um, no overflow; 29 buffers on 15 nets for slew, 609 hold
        buffers
+   * - detailed route
+     - 1 h 21 min, 19.7 GB peak
+     - 440,678 um, 0 violations after 29 passes, beside the slice's sign-off
+
+``signoff run signoff/vauxite_ob.toml --only slack,electrical,clocks -D
+top_variant=base -j 4`` on the base layout (with the slice's ECO views, as
+sign-off reads them), shortened:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 241 s
+           fail slew/func/SS: 9 pins over; worst g_port[2].u_port.u_event_queue.g_entry[2].u_gate.icg_clone_5/ENA 0.3467 ns (at most 0.32), ...
+   FAIL  slack        24 of 30 items passed, 243 s
+           fail hold/func/SS: -0.014331 ns (at least 0), scan_in[3] to g_port[0].u_port.u_notify_queue.g_entry[6].data_q[22]$_DFF_P_/SI; 1 of 25251 endpoints miss
+           fail hold/func/FF: -0.007098 ns (at least 0), u_cfg.rdata[6]$_SDFF_PP0_/QN to u_bridge.answer_rdata[6]$_SDFFCE_PN0P_/D; 70 of 25251 endpoints miss, by 0.2476 ns in all
+   PASS  clocks       16 of 16 items passed, 572 s
+
+Setup has +32.8 ps at SS. The hold misses at FF are on the register
+read path into the APB bridge's answer registers, whose clock arrives
+latest of all (698.9 ps at SS, below). The ECO stage's repair, with the
+slice's ECO views, read the same layout at setup +32.82 ps, hold -14.26 ps
+and a worst slew of 346.7 ps, and put 15 buffers on 10 nets for slew and
+231 hold buffers in (hold +5.00 ps estimated before routing). Its route of
+every signal net was running when this record was written.
+
+Clock tree across both levels
+-----------------------------
+
+``scripts/clock_tree.tcl`` on the base layout with the slice's ECO layout,
+flat, at SS:
+
+.. code-block:: text
+
+   clock tree of clk, stage final, corner slow, 50805 sinks
+   spine      11861 sinks, mean arrival  535.1 to  657.5 ps
+   u_slice0    9736 sinks, mean arrival  476.0 to  593.4 ps
+   u_slice1    9736 sinks, mean arrival  477.7 to  595.1 ps
+   u_slice2    9736 sinks, mean arrival  489.6 to  607.1 ps
+   u_slice3    9736 sinks, mean arrival  489.2 to  606.7 ps
+   mean arrival     551.6 ps over every sink
+   insertion delay  698.9 ps (limit 595)
+   skew             181.6 ps (limit 100)
+
+Both still miss the specification's targets, by less than r21's (755.5 ps
+and 209.9 ps). The ECO stage does not touch the tree.
+
+.. image:: r24_top_routed.png
+
+The base layout (``scripts/layout_picture.py`` on its ``6_final.def``).
