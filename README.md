@@ -37,14 +37,18 @@ equivalence, DRC, LVS, IR and mutants. It failed rtl: one register's next
 state (the double-error count's increment) differs from the RTL beside a
 register that synthesis merged with its twin, while equiv and the
 gate-level runs pass; the cause is not settled (runs/r23_slice.rst, and
-`book_slice:rtl` in `signoff/pending`). The top (r24) is built on the views of r23's base
-layout (`make slice-views-base`), which the ECO stage leaves unchanged at
-the pins and the clock tree. It was placed, given its clock tree and routed
-globally with no overflow (525,322 um; setup +89.4 ps and hold +5.0 ps in
-the flow's estimate after the tree), and was in detailed routing when this
-was written, so no top of the current RTL has been signed off, nor its flat
-timing and clock tree measured. The top's figures below come from r21,
-built on r20's slice with the RTL of 44071e5 and 65acd7a, before the mends.
+`book_slice:rtl` in `signoff/pending`). The top (r24) is built on the views of r23's base layout (`make
+slice-views-base`), which the ECO stage leaves unchanged at the pins and the
+clock tree. Its base layout routed clean, and sign-off with `--only
+slack,electrical,clocks` (slice timed by its ECO views) reads setup +32.8 ps
+at SS, hold -14.3 ps at SS (one scan input) and -7.1 ps at FF (70 endpoints
+into the APB bridge's answer registers), 9 pins over the slew limit, and
+every clock check passing (runs/r24_top.rst). Its ECO stage, which repairs
+those, was routing when this was written, so no top of the current RTL has
+been signed off. Across both levels its clock tree has 698.9 ps of insertion
+and 181.6 ps of skew at SS, both still over their targets; flat timing has
+not been run on it. The top's other figures below come from r21, built on
+r20's slice with the RTL of 44071e5 and 65acd7a, before the mends.
 
 r20's slice, before the mends, passed 23 checks of a full `signoff run`
 and left electrical and clocks open (six clock-gate enable pins over the
@@ -86,8 +90,8 @@ cycles, from its own starting state, where it loses none.
 | slice setup and hold, extracted, SS and FF | no negative slack | r23's ECO layout (RTL of 5a5208b): setup +5.0 ps at SS, hold +5.3 ps at FF; its base layout: -34.0 ps (55 endpoints) and -5.9 ps (5); r20's ECO layout (before the mends): +4.8 ps and +5.5 ps | full `signoff run` of r23's ECO layout (tree of 637b019); r23 base, `--only slack,electrical,clocks -D slice_variant=base`; r20 |
 | top setup and hold, extracted, slices as views | no negative slack | r21's ECO layout on r20's ECO views: setup +87.7 ps at SS, hold +3.0 ps at FF; its base layout: hold -3.7 ps at FF on 2 endpoints; r17's ECO layout: +26.3 ps and +4.7 ps | full `signoff run` of r21's ECO layout (tree of 57fe58e); r21 base, `--only slack,electrical,clocks -D top_variant=base`; r17 |
 | flat timing across both levels, extracted | no negative slack | setup +6.0 ps (SS, func), hold +3.0 ps (FF, func and shift); the script fails on the port budgets alone (see slice_budgets in `signoff/pending`); r17 on r18: -42.5 ps and -15.5 ps | r21's ECO layout on r20's ECO layout, `scripts/flat_checks.sh final` (`scripts/flat_timing.tcl`) |
-| clock skew across both levels | at most 100 ps | 209.9 ps at SS (r17: 249.3 ps, r15: 247.5 ps) | r21 on r20, `scripts/clock_tree.tcl` |
-| insertion delay across both levels | at most 595 ps | 755.5 ps at SS (r17: 742.3 ps, r15: 739.1 ps), at the spine's APB bridge registers | r21 on r20, `scripts/clock_tree.tcl` |
+| clock skew across both levels | at most 100 ps | 181.6 ps at SS (r21: 209.9 ps, r17: 249.3 ps) | r24's base layout on r23's ECO layout, `scripts/clock_tree.tcl` |
+| insertion delay across both levels | at most 595 ps | 698.9 ps at SS (r21: 755.5 ps, r17: 742.3 ps), at the spine's APB bridge registers | r24's base layout on r23's ECO layout, `scripts/clock_tree.tcl` |
 | SLVT share | at most 28% | 5.2% of both levels' cells (r17 with r11's swapped slice: 9.3%) | r21 on r20, `scripts/vt_share.py` |
 | static IR drop | 1.0% slice, 2.0% top | slice 0.70% (r20's ECO layout, 101.9 mW; r19: 0.70% VDD and 0.66% VSS; r11: 0.83% and 0.66%); top 1.47% VDD and 1.77% VSS with the bump sources, each slice at 101.9 mW (r21; r17: 1.45% and 1.75%; r15, on the grid before: 2.83% and 2.97%) | r20 and r21 (full `signoff run` of the ECO layouts), r19 (`--only power,ir`), r11 and r17 |
 | DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: DRC (333 of the 1,665 windows, the tool's draw) and LVS pass on r21's ECO layout and on both of r17's layouts; r18's slice (threshold swaps), r19's and r20's ECO layouts: DRC (76 windows) and LVS pass | slice r11, r18, r19 and r20; top r17 and r21 |
