@@ -42,8 +42,9 @@ for mode in func shift; do
 done
 check derive_budgets tclsh scripts/derive_budgets.tcl
 
+# Insertion delay and mean arrival at every corner, for the integration notes
 if [ "$CHECK_STAGE" != place ]; then
-  for corner in slow fast; do
+  for corner in slow typical fast; do
     check "clock_tree_$corner" env CHECK_CORNER=$corner \
       sta -no_splash -exit -threads "$threads" scripts/clock_tree.tcl
   done

@@ -60,9 +60,10 @@ proc read_corner_libs { corner } {
   global flow_home
   switch -- $corner {
     slow { set tag SS }
+    typical { set tag TT }
     fast { set tag FF }
     default {
-      puts stderr "corner must be slow or fast, not $corner"
+      puts stderr "corner must be slow, typical or fast, not $corner"
       exit 2
     }
   }
@@ -72,7 +73,7 @@ proc read_corner_libs { corner } {
   } else {
     suppress_msg 1212
   }
-  # The platform's WC_NLDM_LIB_FILES and BC_NLDM_LIB_FILES, for every flavour
+  # The platform's WC_, TC_ and BC_NLDM_LIB_FILES, for every flavour
   set lib_dir $flow_home/platforms/asap7/lib/NLDM
   foreach vt {LVT RVT SLVT} {
     foreach file [list AO_${vt}_${tag}_nldm_211120.lib.gz INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
