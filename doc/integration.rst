@@ -69,14 +69,39 @@ Clocks and resets
 
 ``clk`` runs at 1.111 ns and ``pclk`` at 10 ns, asynchronous to each other.
 The specification allows at most 595 ps of insertion delay from the ``clk``
-pin to the block's registers. The latest layout of the whole block (run r21,
-the top on r20's slice) misses that at SS, where its registers see ``clk``
-between 501.8 and 711.7 ps (mean arrivals) and the latest at 755.5 ps. Spine
-registers span 524.2 to 711.7 ps and slice registers 501.8 to 626.1 ps. That
-run measured SS alone, so no TT or FF figure exists. The port budgets below
-count from the mean clock arrival at the block's registers, so the chip's
-tree should deliver ``clk`` to this pin earlier than to the neighbours'
-registers by that delay.
+pin to the block's registers. The latest layout of the whole block (run r24,
+the top's base layout on r23's slice, whose later ECO stages leave the tree
+alone) gives these arrivals, as mean arrivals at the registers and SRAM
+clock pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - spine registers
+     - slice registers
+     - mean over every sink
+     - latest arrival
+   * - SS
+     - 535.1 to 657.5 ps
+     - 476.0 to 607.1 ps
+     - 551.6 ps
+     - 698.9 ps
+   * - TT
+     - 400.3 to 501.8 ps
+     - 352.1 to 459.9 ps
+     - 413.2 ps
+     - 532.9 ps
+   * - FF
+     - 323.6 to 413.1 ps
+     - 283.5 to 377.3 ps
+     - 335.0 ps
+     - 438.4 ps
+
+The latest sinks are the APB bridge's answer registers, so the limit is
+missed at SS. The port budgets below count from the mean clock arrival at
+the block's registers, so the chip's tree should deliver ``clk`` to this pin
+earlier than to the neighbours' registers by that delay.
 
 Both resets are active low and asynchronous at the pins. Hold each low for at
 least four cycles of its clock with the clock running. After reset:
