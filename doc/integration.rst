@@ -70,8 +70,8 @@ Clocks and resets
 ``clk`` runs at 1.111 ns and ``pclk`` at 10 ns, asynchronous to each other.
 The specification allows at most 595 ps of insertion delay from the ``clk``
 pin to the block's registers. The latest layout of the whole block (run r24,
-the top's base layout on r23's slice, whose later ECO stages leave the tree
-alone) gives these arrivals, as mean arrivals at the registers and SRAM
+the top's base layout on r23's ECO slice; the top's ECO stage leaves the
+tree alone) gives these arrivals, as mean arrivals at the registers and SRAM
 clock pins:
 
 .. list-table::
