@@ -273,11 +273,11 @@ reach that figure.
      - 87,825 synthesised (6.5% SLVT after the swaps)
    * - r24
      - top, 637b019 (RTL of 5a5208b), on r23's base views; ECO stage on its ECO views
-     - see ``r24_top.rst``
-     - +89.4 ps (flow, after the tree)
-     - 
-     - +5.0 ps (flow, after the tree)
-     - 0 (global route)
+     - base layout routed clean, signed off with ``--only slack,electrical,clocks`` (slack and electrical fail, clocks pass); ECO stage routing
+     - +32.8 ps (sign-off, base layout)
+     - 0
+     - -14.3 ps at SS, -7.1 ps at FF (70 endpoints)
+     - 0
      - 
      - 
      - 
