@@ -115,7 +115,16 @@ flat, at SS:
    skew             181.6 ps (limit 100)
 
 Both still miss the specification's targets, by less than r21's (755.5 ps
-and 209.9 ps). The ECO stage does not touch the tree.
+and 209.9 ps). The ECO stage does not touch the tree. At TT the insertion
+is 532.9 ps and the mean 413.2 ps, at FF 438.4 ps and 335.0 ps (the
+integration notes give the ranges).
+
+Flat timing of the same two layouts in func (``scripts/flat_timing.tcl``,
+both netlists with their extraction) reads setup +5.6 ps at SS and
++331.4 ps at FF, and hold -29.6 ps at SS (``scan_in[3]`` into a notify-queue
+register, the miss that sign-off reads at -14.3 ps with the slice as its
+view) and -15.9 ps at FF (TNS -282.1 ps). These are the base layout's, before
+the top's hold repair in its ECO stage.
 
 .. image:: r24_top_routed.png
 
