@@ -46,8 +46,9 @@ into the APB bridge's answer registers), 9 pins over the slew limit, and
 every clock check passing (runs/r24_top.rst). Its ECO stage, which repairs
 those, was routing when this was written, so no top of the current RTL has
 been signed off. Across both levels its clock tree has 698.9 ps of insertion
-and 181.6 ps of skew at SS, both still over their targets; flat timing has
-not been run on it. The top's other figures below come from r21, built on
+and 181.6 ps of skew at SS, both still over their targets, and flat timing
+of the base layout with the slice's ECO layout reads setup +5.6 ps at SS and
+hold -29.6 ps at SS and -15.9 ps at FF, before the top's ECO repair. The top's other figures below come from r21, built on
 r20's slice with the RTL of 44071e5 and 65acd7a, before the mends.
 
 r20's slice, before the mends, passed 23 checks of a full `signoff run`
