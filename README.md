@@ -153,7 +153,7 @@ changed nets alone stopped at DRT-1231 in four runs of r20's slice and left
 a port net open on the top built on it), and writes the final layout as the flow variant `eco`
 (`build/flow_*/results/asap7/*/eco/`), which is the layout signed off and
 abstracted. Its detailed route holds the whole level: about 20 GB at the
-top and 33 GB at the slice, where it takes about 1 h 35 min on 8 threads.
+top and 33 to 35 GB at the slice, where it took 1 h 35 min on 8 threads for r20 and 4 h 2 min for r23 on a slower machine, beside other runs.
 `flow/common/eco_route_retry.sh` still runs the stage again, at most twice,
 when the router stops at pins without an access point, with those pins'
 nets named. `make slice-vt` finishes the
