@@ -1677,7 +1677,9 @@ module slice_pipeline
   logic                   n_single_q;
   logic                   n_double_q;
   logic                   writeback_single_q;
-  logic                   writeback_double_q;
+  // A double-error writeback, one edge later: counted in ECC_DOUBLE and as a
+  // word lost to the slice (the occupancy count below)
+  logic                   lost_inc_q;
 
   assign writeback_done = |writeback_way;
   assign double_word = s4_valid ? s4_double : 4'd0;
@@ -1694,7 +1696,6 @@ module slice_pipeline
       n_single_q <= 1'b0;
       n_double_q <= 1'b0;
       writeback_single_q <= 1'b0;
-      writeback_double_q <= 1'b0;
     end else begin
       for (int i = 0; i < INSTRUMENTS; i++) begin
         logic bad_word;
@@ -1713,7 +1714,6 @@ module slice_pipeline
       n_single_q <= s4_valid && s4_n_used && n_single;
       n_double_q <= s4_valid && s4_n_used && n_double;
       writeback_single_q <= writeback_done && !writeback_double;
-      writeback_double_q <= writeback_done && writeback_double;
     end
   end
 
@@ -1729,7 +1729,7 @@ module slice_pipeline
   assign add_overflow_inc = overflow_q && miss_kept_q;
   assign not_found_inc = not_found_q && miss_kept_q;
   assign corrected_inc = {1'b0, writeback_single_q} + {1'b0, o_single_q} + {1'b0, n_single_q};
-  assign double_inc = {1'b0, writeback_double_q} + {1'b0, o_double_q} + {1'b0, n_double_q};
+  assign double_inc = {1'b0, lost_inc_q} + {1'b0, o_double_q} + {1'b0, n_double_q};
 
   // Resident orders per instrument in the ways; the stash is counted directly
   logic [10:0] table_count [INSTRUMENTS];
@@ -1754,7 +1754,6 @@ module slice_pipeline
   // A double error may have hit the dropped word's instrument, valid or epoch
   // bits, so the word is counted as lost to the slice rather than taken off an
   // instrument. An enable takes back losses up to the count it clears.
-  logic        lost_inc_q;
   logic [10:0] lost_count;
   logic [10:0] enable_count;
   logic [10:0] lost_back;
