@@ -70,8 +70,7 @@ Clocks and resets
 ``clk`` runs at 1.111 ns and ``pclk`` at 10 ns, asynchronous to each other.
 The specification allows at most 595 ps of insertion delay from the ``clk``
 pin to the block's registers. The latest layout of the whole block (run r24,
-the top's base layout on r23's ECO slice; the top's ECO stage leaves the
-tree alone) gives these arrivals, as mean arrivals at the registers and SRAM
+the top's ECO layout on r23's ECO slice, both extracted) gives these arrivals, as mean arrivals at the registers and SRAM
 clock pins:
 
 .. list-table::
@@ -83,20 +82,20 @@ clock pins:
      - mean over every sink
      - latest arrival
    * - SS
-     - 535.1 to 657.5 ps
-     - 476.0 to 607.1 ps
-     - 551.6 ps
-     - 698.9 ps
+     - 524.3 to 647.2 ps
+     - 466.7 to 598.0 ps
+     - 542.4 ps
+     - 688.1 ps
    * - TT
-     - 400.3 to 501.8 ps
-     - 352.1 to 459.9 ps
-     - 413.2 ps
-     - 532.9 ps
+     - 391.5 to 492.8 ps
+     - 344.5 to 452.5 ps
+     - 405.6 ps
+     - 523.5 ps
    * - FF
-     - 323.6 to 413.1 ps
-     - 283.5 to 377.3 ps
-     - 335.0 ps
-     - 438.4 ps
+     - 316.1 to 405.2 ps
+     - 277.1 to 371.0 ps
+     - 328.5 ps
+     - 430.2 ps
 
 The latest sinks are the APB bridge's answer registers, so the limit is
 missed at SS. The port budgets below count from the mean clock arrival at

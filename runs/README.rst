@@ -263,7 +263,7 @@ reach that figure.
      - 
    * - r23
      - slice, 5a5208b (the five mends)
-     - ECO layout with every wire routed again (4 h 2 min), full ``signoff run``; base layout signed off with ``--only slack,electrical,clocks`` (slack fails, electrical open, clocks pass)
+     - ECO layout with every wire routed again (4 h 2 min), full ``signoff run``: rtl failed on a merged register, then SIGNOFF PASS with the RTL of 9c55a43; base layout signed off with ``--only slack,electrical,clocks`` (slack fails, electrical open, clocks pass)
      - +5.0 ps (sign-off, ECO layout); base layout -34.0 ps (55 endpoints)
      - 0 (base: -0.50 ns)
      - +5.3 ps (ECO); base -5.9 ps (5 endpoints)
@@ -273,14 +273,14 @@ reach that figure.
      - 87,825 synthesised (6.5% SLVT after the swaps)
    * - r24
      - top, 637b019 (RTL of 5a5208b), on r23's base views; ECO stage on its ECO views
-     - base layout routed clean, signed off with ``--only slack,electrical,clocks`` (slack and electrical fail, clocks pass); ECO stage routing
-     - +32.8 ps (sign-off, base layout)
+     - base layout routed clean, signed off with ``--only slack,electrical,clocks`` (slack and electrical fail, clocks pass); ECO layout routed clean, full ``signoff run``: SIGNOFF PASS (tree of 9c55a43)
+     - +32.8 ps (sign-off, base layout); +36.1 ps (ECO)
      - 0
-     - -14.3 ps at SS, -7.1 ps at FF (70 endpoints)
+     - base -14.3 ps at SS, -7.1 ps at FF (70 endpoints); ECO +0.4 ps
      - 0
-     - 
-     - 
-     - 
+     - 0 in 333 of 1,665 windows (ECO)
+     - 7,371 (cells of the top level)
+     - 37,681 synthesised
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
@@ -296,7 +296,7 @@ Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r09_top_routed.png``, ``r10_slice_routed.png``,
 ``r10_top_routed.png``, ``r11_slice_routed.png``, ``r15_top_routed.png``,
 ``r17_top_routed.png``, ``r17_top_eco.png`` (after its ECO stage),
-``r19_slice_routed.png``, ``r20_slice_routed.png``, ``r20_slice_eco.png``, ``r21_top_eco.png``, ``r22_slice_eco.png``, ``r23_slice_routed.png``, ``r23_slice_eco.png``. r18
+``r19_slice_routed.png``, ``r20_slice_routed.png``, ``r20_slice_eco.png``, ``r21_top_eco.png``, ``r22_slice_eco.png``, ``r23_slice_routed.png``, ``r23_slice_eco.png``, ``r24_top_routed.png``, ``r24_top_eco.png``. r18
 has no picture of its own: it keeps r11's placement and wires.
 
 The top's figures in r05 leave out the paths inside the slices (the slice

@@ -202,17 +202,32 @@ among them for the first time on the mended RTL, and failed one:
    N/A   record       17 figures were written to runs/signoff.csv, not compared
    SIGNOFF FAIL book_slice (not signed off): 26 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
-The check's ``points.txt`` lists one register that differs
+The check's ``points.txt`` listed one register that differs
 (``registers.increment[3]``, the increment of the double-error count), 239
 unmatched, 703 undecided, and 14 registers present on one side only. Among
 the RTL's, ``pipeline.writeback_double_q`` has the same next state and reset
 as ``lost_inc_q``, which the mend of the double-error occupancy added, and
-the synthesised netlist has one flop for both; the differing increment is
-the sum that reads it. No RTL has changed since 5a5208b, and the same run
-passed equiv (the final netlist against the synthesised one) and gatesim
-(22 runs of the bench on the final netlist, the ECC runs among them). The
-cause is not settled, so the row ``book_slice:rtl`` in ``signoff/pending``
-keeps the check open. r20's run passed it on the RTL before the mends.
+the synthesised netlist has one flop for both (``lost_inc_q``). The
+differing increment is the sum that reads it, so the check could not pair
+the RTL's second register with the netlist's flop.
+
+9c55a43 gives the RTL the single register that the netlist has
+(``lost_inc_q``, read by both sums), so the design is unchanged. Two runs of
+the whole configuration on the same ECO layout followed, with that RTL and
+``-j 5``. The first (66 min) passed rtl and failed only on the pending row,
+which no longer matched a miss. The second, without the row (65 min,
+``--record``), signed the slice off:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 3863 s
+           note: not a full proof: 800 of 31264 compare points rest on 20000 random cycles (pipeline.g_way[3].way.ram/addr_in[0], ...)
+   PASS  mutants      2 of 2 items passed, 3509 s
+           note: survivor 108 (control): rtl/slice_registers.sv:114: rst_n stuck at 1 in 'increment[c] <= 2'd0', in the logic of registers.increment
+   SIGNOFF PASS book_slice: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of the first run (setup +5.0 ps, hold +5.3 ps, 102.16
+mW), and ``runs/signoff.csv`` holds them.
 
 Worst timing figures per mode and corner, from its reports:
 

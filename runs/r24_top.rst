@@ -93,8 +93,7 @@ read path into the APB bridge's answer registers, whose clock arrives
 latest of all (698.9 ps at SS, below). The ECO stage's repair, with the
 slice's ECO views, read the same layout at setup +32.82 ps, hold -14.26 ps
 and a worst slew of 346.7 ps, and put 15 buffers on 10 nets for slew and
-231 hold buffers in (hold +5.00 ps estimated before routing). Its route of
-every signal net was running when this record was written.
+231 hold buffers in (hold +5.00 ps estimated before routing).
 
 Clock tree across both levels
 -----------------------------
@@ -125,6 +124,75 @@ both netlists with their extraction) reads setup +5.6 ps at SS and
 register, the miss that sign-off reads at -14.3 ps with the slice as its
 view) and -15.9 ps at FF (TNS -282.1 ps). These are the base layout's, before
 the top's hold repair in its ECO stage.
+
+ECO layout
+----------
+
+The ECO stage ran again from its start in the tree of 23362a9 (``make
+top-eco``), since the first run was stopped in its detailed route. Its
+repair was the same (246 cells new or resized), and the route of all 44,143
+signal nets went from 15,811 violations to none in 28 passes (1 h 23 min
+on 8 threads, 21.3 GB peak, 440,778 um); the whole stage took 1 h 37 min.
+
+``--only slack,electrical,clocks -j 4`` passed all three (setup +36.1 ps at
+SS, hold +0.4 ps). The full ``signoff run signoff/vauxite_ob.toml -j 6
+--record`` in the tree of 9c55a43, after r23's slice had signed off, took
+1 h 41 min, most of it DRC (333 of 1,665 windows):
+
+.. code-block:: text
+
+   PASS  slack        30 of 30 items passed, 466 s
+   PASS  rtl          6 of 6 items passed, 401 s
+   PASS  gatesim      22 of 22 items passed, 1644 s
+   PASS  ir           2 of 2 items passed, 1665 s
+   PASS  lvs          7 of 7 items passed, 1817 s
+   PASS  mutants      2 of 2 items passed, 3471 s
+           note: survivor 13 (all): rtl/slice_input_buffer.sv:42: 'count == 2'd1' stuck at 1 in ...
+           note: survivor 107 (control): rtl/slice_secded_decode.sv:39: u_slice2.level_path.n_check.known stuck at 1 in ...
+   PASS  drc          3 of 3 items passed, 6026 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PASS vauxite_ob: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Static IR drop with the bump sources is 1.47% on VDD and 1.78% on VSS, and
+the block draws 418.4 mW with each slice at its own run's 102.2 mW.
+
+The project's own checks on the two ECO layouts (``scripts/flat_checks.sh
+final``, ``CHECK_THREADS=2``, 86 min) failed flat timing and the clock tree
+and passed the SLVT share (5.8%) and the scan shift (2,304 bits through 9
+chains of up to 6,335 flops):
+
+.. list-table::
+   :header-rows: 1
+
+   * - flat timing
+     - func SS
+     - func FF
+     - shift SS
+     - shift FF
+   * - setup
+     - +5.6 ps
+     - +330.7 ps
+     - +374.2 ps
+     - +624.5 ps
+   * - hold
+     - -9.8 ps
+     - -9.2 ps (10 endpoints)
+     - -10.5 ps
+     - -8.6 ps
+
+Every miss starts at a top input port (``scan_in[3]`` into a notify-queue
+register, ``ev_data`` into the dispatch register, ``scan_in[0]``). Sign-off
+counts those ports' input delays from a spine register at the spine's mean
+clock arrival, while flat timing takes a register at the mean over both
+levels (``u_slice2/nt_in_data[38]`` at SS). For ``scan_in[3]`` at SS the
+launch is then at 508.7 ps against sign-off's 524.5 ps. The worst hold between two registers is +2.6 ps at FF
+(``u_regs.stale[8]``). The clock tree across both levels moved a little
+with the rerouted clock wires: insertion 688.1, 523.5 and 430.2 ps and skew
+180.4, 148.3 and 128.1 ps at SS, TT and FF.
+
+.. image:: r24_top_eco.png
+
+The ECO layout (``scripts/layout_picture.py`` on its ``6_final.def``).
 
 .. image:: r24_top_routed.png
 

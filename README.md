@@ -11,7 +11,7 @@ spine (dispatch, queues, merge, APB registers), and the hardened partition
 table in four 256x128 SRAMs with a 16-entry stash, eight 128x64 level banks
 and 16 own-order entries.
 
-![Top level after its ECO stage (r21, tree of 57fe58e, on the views of r20's slice): the four slices in blue, the spine's flops in green, the keep-out the empty square a third of the way up](runs/r21_top_eco.png)
+![Top level after its ECO stage (r24's ECO layout, on r23's slice): the four slices in blue, the spine's flops in green, the keep-out the empty square a third of the way up](runs/r24_top_eco.png)
 
 The specification is in [doc/specification.rst](doc/specification.rst), the
 ports and registers in [doc/interface.rst](doc/interface.rst), the review
@@ -21,54 +21,39 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Not signed off.** The RTL of main mends five defects seen at the block's
-ports (runs/r23_slice.rst): an enable that waited for retirement could hold
-the APB while a busy feed starved the scrubber, adds were lost below 768
-orders with structured ids, price-changing modifies ran at 2.49 cycles per
-event on eight level credits, a modify could send one level update more
-than the slice had credits, and a double error could wrap OCCUPANCY. Each
-has a test that fails on the RTL before the mends (996ba1c) and passes now.
-The slice's run on this RTL (r23) routed clean from synthesis, and its ECO
-stage (threshold swaps, repair, every wire routed again) routed clean too.
-A full `signoff run` of the ECO layout passed 26 checks, among them slack
-in both modes at every corner (setup +5.0 ps at SS, hold +5.3 ps at FF),
-electrical (worst slew 290.5 ps at SS against 320 ps), clocks, gatesim,
-equivalence, DRC, LVS, IR and mutants. It failed rtl: one register's next
-state (the double-error count's increment) differs from the RTL beside a
-register that synthesis merged with its twin, while equiv and the
-gate-level runs pass; the cause is not settled (runs/r23_slice.rst, and
-`book_slice:rtl` in `signoff/pending`). The top (r24) is built on the views of r23's base layout (`make
-slice-views-base`), which the ECO stage leaves unchanged at the pins and the
-clock tree. Its base layout routed clean, and sign-off with `--only
-slack,electrical,clocks` (slice timed by its ECO views) reads setup +32.8 ps
-at SS, hold -14.3 ps at SS (one scan input) and -7.1 ps at FF (70 endpoints
-into the APB bridge's answer registers), 9 pins over the slew limit, and
-every clock check passing (runs/r24_top.rst). Its ECO stage, which repairs
-those, was routing when this was written, so no top of the current RTL has
-been signed off. Across both levels its clock tree has 698.9 ps of insertion
-and 181.6 ps of skew at SS, both still over their targets, and flat timing
-of the base layout with the slice's ECO layout reads setup +5.6 ps at SS and
-hold -29.6 ps at SS and -15.9 ps at FF, before the top's ECO repair. The top's other figures below come from r21, built on
-r20's slice with the RTL of 44071e5 and 65acd7a, before the mends.
+**Both levels signed off; the project's own flat timing and clock tree
+checks are still open.** `signoff run` ended at SIGNOFF PASS for
+`book_slice` on r23's ECO layout and for `vauxite_ob` on r24's ECO layout,
+the top built on r23's slice, both in the tree of 9c55a43
+(runs/r23_slice.rst, runs/r24_top.rst). Both layouts come from
+the RTL of 5a5208b; the RTL of 9c55a43, which sign-off compared with them,
+differs only in keeping one flop where 5a5208b had two equal ones, as the
+netlist does.
 
-r20's slice, before the mends, passed 23 checks of a full `signoff run`
-and left electrical and clocks open (six clock-gate enable pins over the
-slew limit, one clock pin at 61.0 ps of slew at TT). r22 tried an ECO for
-those two and came out far worse (runs/r22_slice.rst). Its scripts are kept
-in runs/r22/, outside the build and CI; they run in the tree of 1229173.
-r23's ECO layout has neither miss.
+The RTL mends five defects seen at the block's ports: an enable that
+waited for retirement could hold the APB while a busy feed starved the
+scrubber, adds were lost below 768 orders with structured ids, price-changing
+modifies ran at 2.49 cycles per event on eight level credits, a modify could
+send one level update more than the slice had credits, and a double error
+could wrap OCCUPANCY. Each has a test that fails on the RTL before the
+mends (996ba1c) and passes now.
 
-The top: r21's ECO layout (on r20's views) passed 28 checks of a full
-`signoff run` and ended at SIGNOFF OPEN with only levels and record open.
-Flat timing across both levels had no negative slack (setup +6.0 ps at SS,
-hold +3.0 ps at FF, func and shift); the flat script still fails on the
-first estimate of the port budgets, and the clock tree misses its skew and
-insertion targets at 209.9 ps and 755.5 ps at SS.
+The slice's sign-off reads setup +5.0 ps at SS and hold +5.3 ps at FF,
+a worst slew of 290.5 ps at SS against 320 ps, and 102.16 mW. The top's
+reads setup +36.1 ps at SS and hold +0.4 ps, with the slices timed by their
+ECO views. Flat timing of the two ECO layouts together
+(`scripts/flat_checks.sh final`) reads setup +5.6 ps at SS and hold -9.8 ps
+at SS and -9.2 ps at FF, all on paths from the top's input ports: flat, a
+port's input delay counts from the mean clock arrival over both levels'
+registers, which comes earlier than the spine's own, and the worst
+register-to-register hold is +2.6 ps at FF. The clock tree across both
+levels has 688.1 ps of insertion and 180.4 ps of skew at SS, both over their
+targets. Each open item has its figure in `signoff/pending`, and the RTL is
+not frozen.
 
-Each open item has its figure in `signoff/pending`, and the RTL is not
-frozen. `make ci` passed 8 of 8 steps in a clean clone of 5194a31 with an
-empty HOME (47 min 38 s, beside the slice's ECO route on 8 threads), as it
-had on faf0f9d and 8a7914f.
+`make ci` passed 8 of 8 steps in a clean clone of 5194a31 with an empty
+HOME (47 min 38 s, beside the slice's ECO route on 8 threads), as it had on
+faf0f9d and 8a7914f. Its aim is 20 minutes.
 
 The random way choice leaves one limit of the table's capacity to chance.
 Ids that reach only 832 of the 1,024 candidate slots (ids that differ only
@@ -84,20 +69,20 @@ cycles, from its own starting state, where it loses none.
 |---|---|---|---|
 | event-to-update latency, each slice | at most 16 cycles | 16, 16, 16, 16 (worst: first pro-rata update with the issue slot closed) | `signoff run --only lock,design,bench,coverage,mutants` at both levels in CI's run of faf0f9d |
 | cycles per event, one saturated slice | 2.0 | 2.00 (workload), and at most 2.02 for 1,000 price-changing modifies in a row (`test=saturation`) | same run |
-| bench runs | all pass | 11 of 11 on the RTL of faf0f9d at both levels, and the slice's level-credit bench (`scripts/slice_credit.sh`); on routed netlists only for the RTL before the mends (gatesim, 22 of 22, r20's ECO layout; the top's r15) | CI's run of faf0f9d; full `signoff run` of r20's ECO layout (tree of 65acd7a); r15's top, RTL of f993fc2 |
+| bench runs | all pass | 15 of 15 at the top and 14 of 14 at the slice on the RTL of 9c55a43, and gatesim 22 of 22 on both ECO layouts; the slice's level-credit bench (`scripts/slice_credit.sh`) in CI | full `signoff run` of r23's and r24's ECO layouts (tree of 9c55a43); CI's run of faf0f9d |
 | coverage, lines and branches | 90% | slice 99.1% and 98.7%, top 99.2% and 98.7% | CI's runs of faf0f9d and 8a7914f |
-| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20 (survivor 108); top 29 of 30 and 19 of 20 (survivors 13 and 107; on faf0f9d, before `test=enable` timed the waiting enable in every slice, 103 survived too) | CI's run of 8a7914f; survivors in runs/README.rst |
+| mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20 (survivor 108); top 29 of 30 and 19 of 20 (survivors 13 and 107) | full `signoff run` of r23's and r24's ECO layouts; survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh` in CI's run of faf0f9d |
-| slice setup and hold, extracted, SS and FF | no negative slack | r23's ECO layout (RTL of 5a5208b): setup +5.0 ps at SS, hold +5.3 ps at FF; its base layout: -34.0 ps (55 endpoints) and -5.9 ps (5); r20's ECO layout (before the mends): +4.8 ps and +5.5 ps | full `signoff run` of r23's ECO layout (tree of 637b019); r23 base, `--only slack,electrical,clocks -D slice_variant=base`; r20 |
-| top setup and hold, extracted, slices as views | no negative slack | r21's ECO layout on r20's ECO views: setup +87.7 ps at SS, hold +3.0 ps at FF; its base layout: hold -3.7 ps at FF on 2 endpoints; r17's ECO layout: +26.3 ps and +4.7 ps | full `signoff run` of r21's ECO layout (tree of 57fe58e); r21 base, `--only slack,electrical,clocks -D top_variant=base`; r17 |
-| flat timing across both levels, extracted | no negative slack | setup +6.0 ps (SS, func), hold +3.0 ps (FF, func and shift); the script fails on the port budgets alone (see slice_budgets in `signoff/pending`); r17 on r18: -42.5 ps and -15.5 ps | r21's ECO layout on r20's ECO layout, `scripts/flat_checks.sh final` (`scripts/flat_timing.tcl`) |
-| clock skew across both levels | at most 100 ps | 181.6 ps at SS (r21: 209.9 ps, r17: 249.3 ps) | r24's base layout on r23's ECO layout, `scripts/clock_tree.tcl` |
-| insertion delay across both levels | at most 595 ps | 698.9 ps at SS (r21: 755.5 ps, r17: 742.3 ps), at the spine's APB bridge registers | r24's base layout on r23's ECO layout, `scripts/clock_tree.tcl` |
-| SLVT share | at most 28% | 5.2% of both levels' cells (r17 with r11's swapped slice: 9.3%) | r21 on r20, `scripts/vt_share.py` |
-| static IR drop | 1.0% slice, 2.0% top | slice 0.70% (r20's ECO layout, 101.9 mW; r19: 0.70% VDD and 0.66% VSS; r11: 0.83% and 0.66%); top 1.47% VDD and 1.77% VSS with the bump sources, each slice at 101.9 mW (r21; r17: 1.45% and 1.75%; r15, on the grid before: 2.83% and 2.97%) | r20 and r21 (full `signoff run` of the ECO layouts), r19 (`--only power,ir`), r11 and r17 |
-| DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: DRC (333 of the 1,665 windows, the tool's draw) and LVS pass on r21's ECO layout and on both of r17's layouts; r18's slice (threshold swaps), r19's and r20's ECO layouts: DRC (76 windows) and LVS pass | slice r11, r18, r19 and r20; top r17 and r21 |
-| routing | no violation | both levels routed with no violation | r11, r19 and r20 (ECO layouts) and r17 (the `routing` check) |
-| scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 6,103 flops (routed netlists) | r21's ECO netlist on r20's, `scripts/flat_checks.sh final` (`scripts/scan_shift.sh`); r17 on r11 and r15 the same |
+| slice setup and hold, extracted, SS and FF | no negative slack | r23's ECO layout (RTL of 5a5208b): setup +5.0 ps at SS, hold +5.3 ps at FF; its base layout: -34.0 ps (55 endpoints) and -5.9 ps (5) | full `signoff run` of r23's ECO layout (tree of 9c55a43, SIGNOFF PASS); r23 base, `--only slack,electrical,clocks -D slice_variant=base` |
+| top setup and hold, extracted, slices as views | no negative slack | r24's ECO layout on r23's ECO views: setup +36.1 ps at SS, hold +0.4 ps; its base layout: hold -14.3 ps at SS and -7.1 ps at FF (70 endpoints) | full `signoff run` of r24's ECO layout (tree of 9c55a43, SIGNOFF PASS); r24 base, `--only slack,electrical,clocks -D top_variant=base` |
+| flat timing across both levels, extracted | no negative slack | setup +5.6 ps (SS, func); hold -9.8 ps at SS and -9.2 ps at FF, only on paths from the top's input ports, whose input delay counts from the mean arrival over both levels; worst register-to-register hold +2.6 ps at FF; the slice ports break the first estimate of their budgets (see slice_budgets in `signoff/pending`) | r24's ECO layout on r23's ECO layout, `scripts/flat_checks.sh final` (`scripts/flat_timing.tcl`) |
+| clock skew across both levels | at most 100 ps | 180.4 ps at SS (r21: 209.9 ps, r17: 249.3 ps) | r24's ECO layout on r23's ECO layout, `scripts/clock_tree.tcl` |
+| insertion delay across both levels | at most 595 ps | 688.1 ps at SS (r21: 755.5 ps, r17: 742.3 ps), at the spine's APB bridge registers | r24's ECO layout on r23's ECO layout, `scripts/clock_tree.tcl` |
+| SLVT share | at most 28% | 5.8% of both levels' cells (r21 on r20: 5.2%) | r24 on r23, `scripts/vt_share.py` |
+| static IR drop | 1.0% slice, 2.0% top | slice 0.73% VDD and 0.71% VSS (r23's ECO layout, 102.2 mW); top 1.47% VDD and 1.78% VSS with the bump sources, each slice at 102.2 mW, 418.4 mW in all (r24) | full `signoff run` of r23's and r24's ECO layouts |
+| DRC, LVS, antennas | clean | slice: DRC (76 of 378 windows) and LVS pass (ASAP7 has no antenna rules); top: DRC (333 of the 1,665 windows, the tool's draw) and LVS pass | full `signoff run` of r23's and r24's ECO layouts; the same on r20, r21 and r17 |
+| routing | no violation | both levels routed with no violation | r23's and r24's ECO layouts (the `routing` check) |
+| scan shift through every chain | pass | pass, 2,304 bits through 9 chains of up to 6,335 flops (routed netlists) | r24's ECO netlist on r23's, `scripts/flat_checks.sh final` (`scripts/scan_shift.sh`); r21 on r20 the same |
 | slice cells | about 27,000 (estimate) | 87,825 synthesised on 5a5208b; 70,142 at 16 own-order entries in r03; 83,883 synthesised and 96,112 placed (with taps and fill) in r10 | r23, r03, r10 |
 | spine cells | about 16,000 (estimate) | 37,685 with 11-entry level queues (34,218 at a4bd258); 37,869 routed in r09 | synthesis of faf0f9d in CI's run, a4bd258, r09 |
 | SRAMs | 48 | 48 | design |
