@@ -868,7 +868,9 @@ own rules. Its runs are:
        needs the entry freed by the first
    * - ``test=capacity``
      - 768 resting orders with churn, stash overflow, ``ADD_OVERFLOW`` and
-       stale, and 768 adds into an empty slice with no add lost:
+       stale, ``OCCUPANCY`` after enables while the relocator swaps the
+       enabled instrument's orders, and 768 adds into an empty slice with no
+       add lost:
        sequential ids at one add every four cycles, ids that differ in bits
        12 to 21 at one every ten and one every six, and ids that differ in
        bits 30 to 39 at one every six, which the run's own starting state of

@@ -1688,6 +1688,28 @@ def case_capacity():
     case.wait_idle()
     case.counters([3])
 
+    # Enables in the middle of relocation. Orders of instruments 1 and 2
+    # share four slots, so the relocator swaps words in every idle slot, and
+    # the op behind each enable still reads instrument 1's words as resident.
+    # A word of the cleared instrument that it displaces must not be taken
+    # off the new count.
+    group = shared_slot_ids(8 + 4 * 6, prefix=0x6800000000)
+    for order_id in group[:8]:
+        case.add(2, order_id, case.base(2) + 80, 2)
+    for turn in range(6):
+        for order_id in group[8 + 4 * turn:12 + 4 * turn]:
+            case.add(1, order_id, case.base(1) + 81, 3)
+        case.wait_idle(quiet=50)
+        case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable & ~(1 << 1))
+        case.apb_write(vm.REG_INSTR_ENABLE, case.block.enable | 1 << 1)
+        case.poll(vm.REG_INSTR_BUSY, 0, vm.MASK32)
+        case.apb_read(vm.slice_register(0, vm.SREG_OCCUPANCY))
+    for order_id in group[:8]:
+        case.cancel(2, order_id)
+    case.wait_idle()
+    case.poll(vm.slice_register(0, vm.SREG_STASH), 0, vm.MASK32, limit=40)
+    case.apb_read(vm.slice_register(0, vm.SREG_OCCUPANCY))
+
     # Slice 2 filled to 768 orders at add rates below saturation, with ids
     # that step through the low bits, bits 12 to 21 and bits 30 to 39
     sequential = [0x3000000 + k for k in range(768)]

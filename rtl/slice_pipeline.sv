@@ -1735,7 +1735,13 @@ module slice_pipeline
   logic [10:0] table_count [INSTRUMENTS];
   logic [INSTRUMENTS-1:0] count_up;
   logic [INSTRUMENTS-1:0] count_down;
+  logic                   displaced_current;
   assign add_step = commit && (s4_add_way || s4_add_displace);
+
+  // The op behind an enable reads its ways against the old epoch, so it can
+  // displace a word of the cleared instrument. Only words of the current
+  // epoch are taken off a count, to keep that count from wrapping.
+  assign displaced_current = word_epoch(s4_word) == epoch[word_inst(s4_word)];
 
   always_comb begin
     count_up = '0;
@@ -1746,7 +1752,7 @@ module slice_pipeline
     if (commit && s4_full && s4_hit_way) begin
       count_down[s4_op.inst] = 1'b1;
     end
-    if (((s4_op.kind == KIND_RELOCATE) ? early_commit : commit) && s4_displace) begin
+    if (((s4_op.kind == KIND_RELOCATE) ? early_commit : commit) && s4_displace && displaced_current) begin
       count_down[word_inst(s4_word)] = 1'b1;
     end
   end
