@@ -281,6 +281,26 @@ reach that figure.
      - 0 in 333 of 1,665 windows (ECO)
      - 7,371 (cells of the top level)
      - 37,681 synthesised
+   * - r25
+     - slice RTL with 24 and 32 stash entries (``r25/stash32.patch``), simulation only
+     - capacity runs from 60 and 30 LFSR states; found the count of a just-enabled instrument going below zero
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 6,984 flops in ``slice_pipeline`` at 32 entries (5,006 at 16), generic synthesis
+   * - r26
+     - slice, 2dd64ae (occupancy mend)
+     - global route failed (overflow 10, one region)
+     - -23.6 ps (flow's estimate after the tree)
+     - 
+     - +7.6 ps
+     - 10
+     - 
+     - 18,508 (synthesis)
+     - 
 
 Records: ``r01_first_synthesis.rst``, ``r02_first_placement.rst``,
 ``r03_rtl_timing.rst``, ``r04_slice_placed.rst``, ``r05_top_placed.rst``,
@@ -289,7 +309,7 @@ tree of r08), ``r08_slice_route.rst``, ``r09_top_route.rst``,
 ``r10_slice_eco.rst``, ``r10_top_route.rst``, ``r11_slice.rst`` (r11, and
 the floorplan trials r12 and r13), ``r14_slice_trial.rst``,
 ``r15_top_route.rst``, ``r16_slice_trial.rst``, ``r17_top.rst`` (with
-its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``, ``r21_top.rst``, ``r22_slice.rst``, ``r23_slice.rst``, ``r24_top.rst``; r18 is recorded in
+its analyses in ``r17/``), ``r19_slice.rst``, ``r20_slice.rst``, ``r21_top.rst``, ``r22_slice.rst``, ``r23_slice.rst``, ``r24_top.rst``, ``r25_stash_trial.rst`` (its scripts in ``r25/``), ``r26_slice_trial.rst``; r18 is recorded in
 ``r11_slice.rst``.
 Pictures: ``r02_slice_placed_first.png``, ``r04_slice_placed.png``,
 ``r05_top_global_route.png``, ``r08_slice_routed.png``,

@@ -21,14 +21,18 @@ notes in [doc/integration.rst](doc/integration.rst). Run records are in
 
 ## State
 
-**Both levels signed off; the project's own flat timing and clock tree
-checks are still open.** `signoff run` ended at SIGNOFF PASS for
-`book_slice` on r23's ECO layout and for `vauxite_ob` on r24's ECO layout,
-the top built on r23's slice, both in the tree of 9c55a43
-(runs/r23_slice.rst, runs/r24_top.rst). Both layouts come from
-the RTL of 5a5208b; the RTL of 9c55a43, which sign-off compared with them,
-differs only in keeping one flop where 5a5208b had two equal ones, as the
-netlist does.
+**Not signed off at this commit.** The layouts r23 (slice) and r24 (top),
+built from the RTL of 5a5208b, were signed off in the tree of 9c55a43:
+`signoff run` ended at SIGNOFF PASS for `book_slice` and for `vauxite_ob`
+(runs/r23_slice.rst, runs/r24_top.rst, and the figures below). The RTL of
+9c55a43 differs from 5a5208b only in keeping one flop where 5a5208b had two
+equal ones, as the netlist does. Since 2dd64ae the RTL also mends an
+OCCUPANCY count that the op behind an enable could take below zero, so
+those layouts are older than the RTL, and sign-off has not been run on
+them with it. The slice on the new RTL (r26) reached global route, which ended
+with an overflow of 10 at one spot (runs/r26_slice_trial.rst); neither
+level has been laid out on it yet. The project's own flat timing and clock
+tree checks are open on r23 and r24.
 
 The RTL mends five defects seen at the block's ports: an enable that
 waited for retirement could hold the APB while a busy feed starved the
@@ -36,7 +40,8 @@ scrubber, adds were lost below 768 orders with structured ids, price-changing
 modifies ran at 2.49 cycles per event on eight level credits, a modify could
 send one level update more than the slice had credits, and a double error
 could wrap OCCUPANCY. Each has a test that fails on the RTL before the
-mends (996ba1c) and passes now.
+mends (996ba1c) and passes now, and the capacity run's enables during
+relocation fail on the RTL of 9c55a43 and pass since 2dd64ae.
 
 The slice's sign-off reads setup +5.0 ps at SS and hold +5.3 ps at FF,
 a worst slew of 290.5 ps at SS against 320 ps, and 102.16 mW. The top's
@@ -61,7 +66,12 @@ in bits 30 to 39) lost one add at one add every six cycles in two of 30
 starting states of the LFSR, so the specification counts that rate as
 saturated for such ids and sets their limit at one add every eight cycles.
 The committed capacity run keeps its section for such ids at one add every six
-cycles, from its own starting state, where it loses none.
+cycles, from its own starting state, where it loses none. In simulation a
+24-entry stash lost no add of such ids at one add every six cycles from 90
+starting states, and a 32-entry one none at one every four; they need about 990 and 1,980
+more flops with their search logic, and the slice has 1,878 cells left under
+the specification's ceiling (runs/r25_stash_trial.rst), so the stash stays
+at 16 entries.
 
 ## Targets and results
 
@@ -69,7 +79,7 @@ cycles, from its own starting state, where it loses none.
 |---|---|---|---|
 | event-to-update latency, each slice | at most 16 cycles | 16, 16, 16, 16 (worst: first pro-rata update with the issue slot closed) | `signoff run --only lock,design,bench,coverage,mutants` at both levels in CI's run of faf0f9d |
 | cycles per event, one saturated slice | 2.0 | 2.00 (workload), and at most 2.02 for 1,000 price-changing modifies in a row (`test=saturation`) | same run |
-| bench runs | all pass | 15 of 15 at the top and 14 of 14 at the slice on the RTL of 9c55a43, and gatesim 22 of 22 on both ECO layouts; the slice's level-credit bench (`scripts/slice_credit.sh`) in CI | full `signoff run` of r23's and r24's ECO layouts (tree of 9c55a43); CI's run of faf0f9d |
+| bench runs | all pass | 15 of 15 at the top and 14 of 14 at the slice on the RTL of 9c55a43 and of 2dd64ae, and gatesim 22 of 22 on both ECO layouts; the slice's level-credit bench (`scripts/slice_credit.sh`) in CI | full `signoff run` of r23's and r24's ECO layouts (tree of 9c55a43); `--only lock,design,bench` at both levels on 2dd64ae; CI's run of faf0f9d |
 | coverage, lines and branches | 90% | slice 99.1% and 98.7%, top 99.2% and 98.7% | CI's runs of faf0f9d and 8a7914f |
 | mutants caught | 26 of 30, 14 of 20 | slice 30 of 30 and 19 of 20 (survivor 108); top 29 of 30 and 19 of 20 (survivors 13 and 107) | full `signoff run` of r23's and r24's ECO layouts; survivors in runs/README.rst |
 | four-state simulation, no unknown control output | pass | pass | `scripts/fourstate.sh` in CI's run of faf0f9d |
