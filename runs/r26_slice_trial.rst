@@ -42,7 +42,10 @@ The final congestion report of r26:
 Its congestion report names one region, a vertical overflow of 1 at
 (181.3, 91.8) um on the 204.6 x 176.0 um die, whose nets are pipeline
 nets and two clock nets of a cloned clock gate
-(``pipeline/_39944__clone_53``). The mend adds a two-bit compare and an
+(``pipeline/_39944__clone_53``). That is the mouth of the 8 um channel
+between the SRAMs of ways 3 (y 0 to 84 um) and 2 (y 92 to 176 um), whose
+pins lie on their left edge at x = 187.8 um. The 11 x 10 um box around it holds 115 XNOR2
+cells among 428, with 41 scan flops. The mend adds a two-bit compare and an
 eight-way select of the epoch to the occupancy count, and the placement
 came out a little more crowded. The route was not started, since
 the flow routes in detail only after a global route without overflow; the
