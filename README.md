@@ -56,8 +56,8 @@ levels has 688.1 ps of insertion and 180.4 ps of skew at SS, both over their
 targets. Each open item has its figure in `signoff/pending`, and the RTL is
 not frozen.
 
-`make ci` passed 8 of 8 steps in a clean clone of 5194a31 with an empty
-HOME (47 min 38 s, beside the slice's ECO route on 8 threads), as it had on
+`make ci` passed 8 of 8 steps in a clean clone of a30ae78 with an empty
+HOME (29 min 37 s, beside a slice run on 8 threads), as it had on 5194a31,
 faf0f9d and 8a7914f. Its aim is 20 minutes.
 
 The random way choice leaves one limit of the table's capacity to chance.
