@@ -3,9 +3,10 @@ r26: the slice on the occupancy mend, to global route
 
 r26 is ``make slice-route`` on the RTL of 2dd64ae (the count that a
 displaced word of a just-enabled instrument no longer takes down), in a
-build folder of its own, beside the top's sign-off. It stopped in global
-route, so nothing of it is signed off and the signed-off layouts stay r23
-and r24.
+build folder of its own, beside the top's sign-off. Its first run stopped
+in global route. The second, with a soft placement blockage over the east
+SRAM pocket, passed global route and went on into detailed routing, so
+nothing of it is signed off and the signed-off layouts stay r23 and r24.
 
 .. list-table::
    :header-rows: 1
@@ -48,5 +49,56 @@ pins lie on their left edge at x = 187.8 um. The 11 x 10 um box around it holds 
 cells among 428, with 41 scan flops. The mend adds a two-bit compare and an
 eight-way select of the epoch to the occupancy count, and the placement
 came out a little more crowded. The route was not started, since
-the flow routes in detail only after a global route without overflow; the
-cause at that spot was not studied further in this run.
+the flow routes in detail only after a global route without overflow.
+
+Cells in the pocket between the east SRAMs
+------------------------------------------
+
+The east column's two SRAMs stand flush with the die's east edge, so the
+8 um gap between them is a pocket that opens only to the west, through the
+region that overflowed. The global placer had filled it far more in r26
+than in r23 (cells over the box x 187.9 to 204.5, y 84.2 to 91.8 um, on the
+databases of the global route stage):
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cells in the pocket
+     - cell area
+   * - r23
+     - 80
+     - 4%
+   * - r26, first run
+     - 355
+     - 37%
+   * - r26, soft blockage
+     - 34
+     - 1%
+
+``flow/book_slice/floorplan.py`` now writes a soft placement blockage over
+the pocket (x 187.832 to 204.552, y 84.000 to 92.016 um) beside the macro
+places. The global placer keeps out of it, while repair and legalisation
+may still use it. The second run from the floorplan on:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - r26, first run
+     - r26, soft blockage
+   * - clock tree and repair, setup at SS (flow's estimate)
+     - -23.58 ps
+     - -41.84 ps
+   * - clock tree and repair, hold
+     - +7.60 ps
+     - +6.65 ps
+   * - global route
+     - overflow of 10 after 30 extra iterations
+     - no overflow after 30 extra iterations, 1,000,376 um
+
+Global route reached no overflow only in its last extra iteration, so the
+margin is small. The slice's floorplan checks and ``signoff run --early``
+passed on the new global placement, and the synthesised netlist has 78,382
+logic cells against the ceiling of 81,000. Detailed routing was running
+when this record was written.

@@ -210,7 +210,14 @@ def write_pins(path, places):
                       f"-force_to_die_boundary\n")
 
 
-def write_macros(path, rams, banks):
+def east_pocket(ram_size):
+    """The gap between the two east SRAMs, closed by the die edge."""
+    ram_width, ram_height = ram_size
+    ram_north = snap_down(HEIGHT - ram_height, M4_PITCH)
+    return (round(WIDTH - ram_width, 3), ram_height, WIDTH, ram_north)
+
+
+def write_macros(path, rams, banks, pocket):
     with open(path, "w") as out:
         out.write("# Macro places, written by floorplan.py\n")
         out.write("# Instances of each master are found in the database and taken in name\n"
@@ -236,6 +243,15 @@ def write_macros(path, rams, banks):
         for master, slots in (("fakeram_256x128", rams), ("fakeregfile_128x64", banks)):
             places = " ".join(f"{{{x:.3f} {y:.3f} {orient}}}" for x, y, orient in slots)
             out.write(f"place_macros {master} {{{places}}}\n")
+        # Cells in the east pocket route out through its mouth, in front of
+        # both SRAMs' pins, where r26's global route overflowed with the
+        # pocket 37% full (r23: 4%). A soft blockage keeps the global placer
+        # out of it.
+        x0, y0, x1, y1 = pocket
+        out.write("set pocket [odb::dbBlockage_create [ord::get_db_block] "
+                  f"[ord::microns_to_dbu {x0:.3f}] [ord::microns_to_dbu {y0:.3f}] "
+                  f"[ord::microns_to_dbu {x1:.3f}] [ord::microns_to_dbu {y1:.3f}]]\n")
+        out.write("$pocket setSoft\n")
 
 
 def main():
@@ -259,10 +275,10 @@ def main():
         return
 
     ports = netlist_ports(args.netlist, args.top)
-    rams, banks = macro_places(lef_size(args.ram_lef, "fakeram_256x128"),
-                                         lef_size(args.bank_lef, "fakeregfile_128x64"))
+    ram_size = lef_size(args.ram_lef, "fakeram_256x128")
+    rams, banks = macro_places(ram_size, lef_size(args.bank_lef, "fakeregfile_128x64"))
     write_pins(args.pins_out, pin_places(ports, m6_straps(args.pdn)))
-    write_macros(args.macros_out, rams, banks)
+    write_macros(args.macros_out, rams, banks, east_pocket(ram_size))
 
 
 if __name__ == "__main__":
