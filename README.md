@@ -29,9 +29,11 @@ built from the RTL of 5a5208b, were signed off in the tree of 9c55a43:
 equal ones, as the netlist does. Since 2dd64ae the RTL also mends an
 OCCUPANCY count that the op behind an enable could take below zero, so
 those layouts are older than the RTL, and sign-off has not been run on
-them with it. The slice on the new RTL (r26) reached global route, which ended
-with an overflow of 10 at one spot (runs/r26_slice_trial.rst); neither
-level has been laid out on it yet. The project's own flat timing and clock
+them with it. The slice on the new RTL (r26) overflowed global route at the
+mouth of the pocket between the east SRAMs; with a soft placement blockage
+over that pocket (602150f) its global route had no overflow, and its
+detailed route was running at this commit (runs/r26_slice_trial.rst).
+Neither level has a finished layout of this RTL yet. The project's own flat timing and clock
 tree checks are open on r23 and r24.
 
 The RTL mends five defects seen at the block's ports: an enable that
@@ -58,7 +60,9 @@ not frozen.
 
 `make ci` passed 8 of 8 steps in a clean clone of a30ae78 with an empty
 HOME (29 min 37 s, beside a slice run on 8 threads), as it had on 5194a31,
-faf0f9d and 8a7914f. Its aim is 20 minutes.
+faf0f9d and 8a7914f. Its aim is 20 minutes. CI has not run on the pocket
+blockage of 602150f; the slice's floorplan checks and `signoff run
+--early`, which CI runs, passed on r26's placement with it.
 
 The random way choice leaves one limit of the table's capacity to chance.
 Ids that reach only 832 of the 1,024 candidate slots (ids that differ only
