@@ -293,7 +293,7 @@ reach that figure.
      - 6,984 flops in ``slice_pipeline`` at 32 entries (5,006 at 16), generic synthesis
    * - r26
      - slice, 2dd64ae (occupancy mend)
-     - global route failed (overflow 10, one region); again with a soft blockage over the east SRAM pocket: global route clean, detailed route running
+     - global route failed (overflow 10, one region); again with a soft blockage over the east SRAM pocket: global route clean, stopped before detailed route
      - -23.6 ps, then -41.8 ps (flow's estimates after the tree)
      - 
      - +7.6 ps, then +6.7 ps

@@ -5,8 +5,9 @@ r26 is ``make slice-route`` on the RTL of 2dd64ae (the count that a
 displaced word of a just-enabled instrument no longer takes down), in a
 build folder of its own, beside the top's sign-off. Its first run stopped
 in global route. The second, with a soft placement blockage over the east
-SRAM pocket, passed global route and went on into detailed routing, so
-nothing of it is signed off and the signed-off layouts stay r23 and r24.
+SRAM pocket, passed global route and was stopped during the repair that
+follows it, before detailed routing, to leave the machine to CI. Nothing
+of it is signed off, and the signed-off layouts stay r23 and r24.
 
 .. list-table::
    :header-rows: 1
@@ -100,5 +101,5 @@ may still use it. The second run from the floorplan on:
 Global route reached no overflow only in its last extra iteration, so the
 margin is small. The slice's floorplan checks and ``signoff run --early``
 passed on the new global placement, and the synthesised netlist has 78,382
-logic cells against the ceiling of 81,000. Detailed routing was running
-when this record was written.
+logic cells against the ceiling of 81,000. ``make slice-route`` starts
+again from global route, so the stopped run left nothing to resume.

@@ -31,8 +31,8 @@ OCCUPANCY count that the op behind an enable could take below zero, so
 those layouts are older than the RTL, and sign-off has not been run on
 them with it. The slice on the new RTL (r26) overflowed global route at the
 mouth of the pocket between the east SRAMs; with a soft placement blockage
-over that pocket (602150f) its global route had no overflow, and its
-detailed route was running at this commit (runs/r26_slice_trial.rst).
+over that pocket (602150f) its global route had no overflow; the run
+was stopped there, before detailed routing (runs/r26_slice_trial.rst).
 Neither level has a finished layout of this RTL yet. The project's own flat timing and clock
 tree checks are open on r23 and r24.
 
