@@ -33,8 +33,8 @@ them with it. The slice on the new RTL (r26) overflowed global route at the
 mouth of the pocket between the east SRAMs; with a soft placement blockage
 over that pocket (602150f) its global route had no overflow; the run
 was stopped there, before detailed routing (runs/r26_slice_trial.rst).
-Neither level has a finished layout of this RTL yet. The project's own flat timing and clock
-tree checks are open on r23 and r24.
+Neither level has a finished layout of this RTL yet. The project's own
+flat timing and clock tree checks are open on r23 and r24.
 
 The RTL mends five defects seen at the block's ports: an enable that
 waited for retirement could hold the APB while a busy feed starved the
@@ -58,24 +58,23 @@ levels has 688.1 ps of insertion and 180.4 ps of skew at SS, both over their
 targets. Each open item has its figure in `signoff/pending`, and the RTL is
 not frozen.
 
-`make ci` passed 8 of 8 steps in a clean clone of a30ae78 with an empty
-HOME (29 min 37 s, beside a slice run on 8 threads), as it had on 5194a31,
-faf0f9d and 8a7914f. Its aim is 20 minutes. CI has not run on the pocket
-blockage of 602150f; the slice's floorplan checks and `signoff run
---early`, which CI runs, passed on r26's placement with it.
+`make ci` passed 8 of 8 steps in a clean clone of 8f10f30 with an empty
+HOME (34 min 13 s, on an otherwise idle machine), as it had on a30ae78
+(29 min 37 s, beside a slice run), 5194a31, faf0f9d and 8a7914f. Its aim is
+20 minutes.
 
 The random way choice leaves one limit of the table's capacity to chance.
 Ids that reach only 832 of the 1,024 candidate slots (ids that differ only
 in bits 30 to 39) lost one add at one add every six cycles in two of 30
-starting states of the LFSR, so the specification counts that rate as
+starting states of the LFSR (three of 30 in r25's rerun), so the specification counts that rate as
 saturated for such ids and sets their limit at one add every eight cycles.
 The committed capacity run keeps its section for such ids at one add every six
 cycles, from its own starting state, where it loses none. In simulation a
 24-entry stash lost no add of such ids at one add every six cycles from 90
 starting states, and a 32-entry one none at one every four; they need about 990 and 1,980
 more flops with their search logic, and the slice has 1,878 cells left under
-the specification's ceiling (runs/r25_stash_trial.rst), so the stash stays
-at 16 entries.
+the specification's ceiling on r23's netlist and 2,618 on r26's
+(runs/r25_stash_trial.rst), so the stash stays at 16 entries.
 
 ## Targets and results
 
